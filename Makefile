@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SYNTH_INPUTS     := $(RTL_FILES) constraints/dursley_aoa.sdc flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pdn.tcl flow/m7_reserve.tcl
 PLACE_INPUTS     := flow/place.mk flow/scan_swap.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/detail_place_post.tcl
-CTS_INPUTS       := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_restitch.tcl
+CTS_INPUTS       := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/port_buffers.tcl
 ROUTE_INPUTS     := flow/route.mk flow/final_pre.tcl
 
 content_hash = $(firstword $(shell (echo '$(subst ',,$(1))'; cat $(2)) | sha1sum))
@@ -169,14 +169,18 @@ check-floorplan-final: $(FINAL_STAMP)
 include flow/gate_checks.mk
 
 # Sign-off of the routed level
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# signoff run and the project's own checks of the final database run side by
+# side (sign-off's output goes to build/signoff.log and is shown at the end).
+# Every step runs even when another fails, and the target fails if any did.
 signoff: final
 	status=0; \
-	signoff run signoff/dursley_aoa.toml --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/dursley_aoa.toml --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & pid=$$!; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	wait $$pid || status=1; \
+	cat $(BUILD)/signoff.log; \
 	exit $$status
 
 clean:

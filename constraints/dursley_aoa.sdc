@@ -2,9 +2,9 @@
 
 # Mode
 # Sign-off sets SIGNOFF_MODE to func or shift. The flow leaves it unset and
-# times the functional mode. Shift-mode hold is repaired in a pass of its own
-# after the clock tree, because at 1 GHz a free scan enable would be timed as
-# a 22,000-load functional input.
+# times and repairs the functional mode only, because at 1 GHz a free scan
+# enable would be timed as a 22,000-load functional input. Shift mode is
+# timed by sign-off alone.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {

@@ -4,6 +4,12 @@
 # are routed, rather than at the platform's default resistance.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL            = flow/cts_pre.tcl
+# Sink clusters of at most 20 um across. With the tree builder's own choice
+# (50 um), the leaves of the sparse gated trees in the ingress spanned 50 to
+# 58 um on run m3: their registers saw up to 203 ps of clock slew at TT (the
+# limit is 60 ps), and the same leaves launch the worst setup paths and
+# capture the worst hold paths after routing.
+export CTS_CLUSTER_DIAMETER   = 20
 
 # Port budgets follow the tree, so the flow's own repair after the tree is
 # skipped and done again once the SDC has been read with the tree built.

@@ -169,6 +169,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper
+source flow/port_buffers.tcl
+aoa_ports::run
 detailed_placement
 global_connect
 estimate_parasitics -placement

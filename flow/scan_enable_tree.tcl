@@ -4,12 +4,17 @@
 # Steiner tree over all of a net's pins each time it changes the net, which
 # took it close to an hour on this one, so the net is split here first. Its
 # pins are bisected by location into groups of at most 32, each driven by a
-# buffer at the group's centre, and the buffers are grouped again the same way
-# until the port drives at most 32 of them.
+# buffer at the group's centre, and the buffers are grouped again until the
+# port drives at most 8 of them. Above the first level the groups hold at most
+# 8 buffers, driven by a BUFx12f: in run m3, whose upper levels grouped 32
+# first-level buffers on a BUFx4f, the routed nets between the levels reached
+# an input slew of 0.85 ns at SS against the 0.32 ns limit.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
-set group_size 32
+set leaf_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set upper_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set leaf_group_size 32
+set upper_group_size 8
 
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -41,6 +46,13 @@ while {1} {
     if {[$iterm isInputSignal]} {
       lappend loads [concat [pin_location $iterm] [list $iterm]]
     }
+  }
+  if {$level == 0} {
+    set group_size $leaf_group_size
+    set buffer_master $leaf_master
+  } else {
+    set group_size $upper_group_size
+    set buffer_master $upper_master
   }
   if {[llength $loads] <= $group_size} {
     break
