@@ -50,7 +50,7 @@ GRT_STAMP       := $(STAMPS)/global_route.$(ROUTE_HASH)
 ROUTE_STAMP     := $(STAMPS)/route.$(ROUTE_HASH)
 FINAL_STAMP     := $(STAMPS)/final.$(ROUTE_HASH)
 
-.PHONY: synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock picture scan-restitch-selftest
+.PHONY: synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock picture scan-restitch-selftest port-buffers-selftest
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global_place: $(GLOBAL_STAMP)
@@ -199,6 +199,15 @@ picture:
 MACRO_CLOCK_ODB ?= $(OUT)/final.odb
 macro-clock:
 	$(ORFS) run RUN_SCRIPT=flow/report_macro_clock.tcl RUN_LOG_NAME_STEM=macro_clock AOA_ODB=$(MACRO_CLOCK_ODB)
+
+# The port buffer pass must find and buffer again the two ports whose buffers
+# are bypassed on a copy of the placed database.
+port-buffers-selftest: $(DETAIL_STAMP)
+	$(ORFS) run RUN_SCRIPT=flow/spoil_ports.tcl RUN_LOG_NAME_STEM=spoil_ports \
+	  AOA_ODB=$(OUT)/placed.odb > $(OUT)/spoil_ports.log 2>&1
+	grep -q "FLW-0962.*2 ports buffered again: scan_in\[2\], scan_out\[2\]" $(OUT)/spoil_ports.log
+	grep -q "FLW-0964" $(OUT)/spoil_ports.log
+	@echo "Port buffer pass buffers the two bypassed ports again, as it must"
 
 # The scan reordering's guard must stop a reordering that moves functional
 # loads (the chain end joined as in run m3).
