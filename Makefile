@@ -170,11 +170,12 @@ include flow/gate_checks.mk
 
 # Sign-off of the routed level
 # signoff run and the project's own checks of the final database run side by
-# side (sign-off's output goes to build/signoff.log and is shown at the end).
+# side (sign-off's output goes to build/signoff.log and is shown at the end;
+# its figures are written to runs/signoff.csv).
 # Every step runs even when another fails, and the target fails if any did.
 signoff: final
 	status=0; \
-	signoff run signoff/dursley_aoa.toml --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & pid=$$!; \
+	signoff run signoff/dursley_aoa.toml --record --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & pid=$$!; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
