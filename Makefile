@@ -32,6 +32,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/p
 PLACE_INPUTS     := flow/place.mk flow/scan_swap.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/detail_place_post.tcl
 CTS_INPUTS       := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/port_buffers.tcl
 ROUTE_INPUTS     := flow/route.mk flow/final_pre.tcl
+ECO_INPUTS       := flow/eco_names.tcl
 
 content_hash = $(firstword $(shell (echo '$(subst ',,$(1))'; cat $(2)) | sha1sum))
 SYNTH_HASH     := $(call content_hash,$(filter-out WORK_HOME=%,$(ORFS_ARGS)) $(SYNTH_INPUTS),$(SYNTH_INPUTS))
@@ -40,6 +41,7 @@ GLOBAL_HASH    := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
 DETAIL_HASH    := $(call content_hash,$(GLOBAL_HASH),/dev/null)
 CTS_HASH       := $(call content_hash,$(DETAIL_HASH),$(CTS_INPUTS))
 ROUTE_HASH     := $(call content_hash,$(CTS_HASH),$(ROUTE_INPUTS))
+ECO_HASH       := $(call content_hash,$(ROUTE_HASH),$(ECO_INPUTS))
 
 SYNTH_STAMP     := $(STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -49,8 +51,9 @@ CTS_STAMP       := $(STAMPS)/cts.$(CTS_HASH)
 GRT_STAMP       := $(STAMPS)/global_route.$(ROUTE_HASH)
 ROUTE_STAMP     := $(STAMPS)/route.$(ROUTE_HASH)
 FINAL_STAMP     := $(STAMPS)/final.$(ROUTE_HASH)
+ECO_STAMP       := $(STAMPS)/eco.$(ECO_HASH)
 
-.PHONY: synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock picture scan-restitch-selftest port-buffers-selftest
+.PHONY: synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock picture scan-restitch-selftest port-buffers-selftest eco-names-selftest
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global_place: $(GLOBAL_STAMP)
@@ -58,7 +61,7 @@ place: $(DETAIL_STAMP)
 cts: $(CTS_STAMP)
 global_route: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
-final: $(FINAL_STAMP)
+final: $(ECO_STAMP)
 
 # Stages
 $(SYNTH_STAMP):
@@ -91,30 +94,38 @@ $(DETAIL_STAMP): | $(GLOBAL_STAMP)
 	touch $@
 
 $(CTS_STAMP): | $(DETAIL_STAMP)
-	rm -f $(STAMPS)/cts.* $(STAMPS)/global_route.* $(STAMPS)/route.* $(STAMPS)/final.*
+	rm -f $(STAMPS)/cts.* $(STAMPS)/global_route.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.*
 	$(ORFS) clean_cts
 	$(ORFS) do-4_1_cts do-4_cts
 	cp $(RESULTS)/4_cts.odb $(OUT)/cts.odb
 	touch $@
 
 $(GRT_STAMP): | $(CTS_STAMP)
-	rm -f $(STAMPS)/global_route.* $(STAMPS)/route.* $(STAMPS)/final.*
+	rm -f $(STAMPS)/global_route.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.*
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $(OUT)/global_route.odb
 	touch $@
 
 $(ROUTE_STAMP): | $(GRT_STAMP)
-	rm -f $(STAMPS)/route.* $(STAMPS)/final.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(OUT)/route.odb
 	touch $@
 
 $(FINAL_STAMP): | $(ROUTE_STAMP)
-	rm -f $(STAMPS)/final.*
+	rm -f $(STAMPS)/final.* $(STAMPS)/eco.*
 	$(ORFS) do-finish do-gds
-	cp $(RESULTS)/6_final.odb $(OUT)/final.odb
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
+	touch $@
+
+# Scripted ECO on the routed database: internal nets that carry a port's name
+# are renamed (connectivity and wiring unchanged), since the netlist writer
+# would join them to the port. It writes the level's final database.
+$(ECO_STAMP): | $(FINAL_STAMP)
+	rm -f $(STAMPS)/eco.*
+	$(ORFS) run RUN_SCRIPT=flow/eco_names.tcl RUN_LOG_NAME_STEM=eco_names \
+	  AOA_ODB=$(RESULTS)/6_final.odb AOA_OUT=$(OUT)/final.odb
 	touch $@
 
 # Checks
@@ -150,11 +161,11 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-selftest
 
-check-final: $(FINAL_STAMP)
+check-final: $(ECO_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/check_final.tcl RUN_LOG_NAME_STEM=check_final AOA_ODB=$(OUT)/final.odb
 
 # The final check must fail on a copy with 30% of the instances in SLVT.
-check-final-selftest: $(FINAL_STAMP)
+check-final-selftest: $(ECO_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/spoil_slvt.tcl RUN_LOG_NAME_STEM=spoil_slvt \
 	  AOA_ODB=$(OUT)/final.odb AOA_BAD_ODB=$(OUT)/spoiled_slvt.odb
 	! $(ORFS) run RUN_SCRIPT=flow/check_final.tcl RUN_LOG_NAME_STEM=check_final_spoiled \
@@ -162,7 +173,7 @@ check-final-selftest: $(FINAL_STAMP)
 	grep -q "FAIL: SLVT" $(OUT)/check_final_spoiled.log
 	@echo "Final check fails on the spoiled database, as it must"
 
-check-floorplan-final: $(FINAL_STAMP)
+check-floorplan-final: $(ECO_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 	  AOA_ODB=$(OUT)/final.odb AOA_FLOORPLAN_ODB=$(OUT)/floorplan.odb
 
@@ -209,6 +220,17 @@ port-buffers-selftest: $(DETAIL_STAMP)
 	grep -q "FLW-0962.*2 ports buffered again: scan_in\[2\], scan_out\[2\]" $(OUT)/spoil_ports.log
 	grep -q "FLW-0964" $(OUT)/spoil_ports.log
 	@echo "Port buffer pass buffers the two bypassed ports again, as it must"
+
+# The ECO's name repair must rename the one internal net that a spoiled copy
+# of the final database names after a port.
+eco-names-selftest: $(ECO_STAMP)
+	$(ORFS) run RUN_SCRIPT=flow/spoil_names.tcl RUN_LOG_NAME_STEM=spoil_names \
+	  AOA_ODB=$(OUT)/final.odb AOA_BAD_ODB=$(OUT)/spoiled_names.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_names.tcl RUN_LOG_NAME_STEM=eco_names_spoiled \
+	  AOA_ODB=$(OUT)/spoiled_names.odb AOA_OUT=$(OUT)/spoiled_names_eco.odb > $(OUT)/eco_names_spoiled.log 2>&1
+	grep -q "scan_out\[0\] -> scan_out_0_internal" $(OUT)/eco_names_spoiled.log
+	grep -q "FLW-0970.* 1 internal nets renamed" $(OUT)/eco_names_spoiled.log
+	@echo "The ECO renames the one net named after a port, as it must"
 
 # The scan reordering's guard must stop a reordering that moves functional
 # loads (the chain end joined as in run m3).
