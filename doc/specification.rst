@@ -752,6 +752,18 @@ after global placement, and a lockup latch wherever a chain passes from one cloc
 another. No chain ends on a synchronizer's first stage. ``scan_out`` is tied low in
 the RTL until the chains are stitched.
 
+``scan_en`` reaches its 24,180 flops through a buffer tree built by location
+when the chains are stitched: a ``BUFx4f`` for each group of at most 32 flops,
+and above them a ``BUFx12f`` for each group of at most 8 buffers, until the
+port drives 8 or fewer. Every signal port meets the logic through a buffer of
+its own. Since the chains are reordered and timing is repaired after the port
+buffers are placed, the flow checks every port after its last timing repair
+and buffers again any port that has lost its buffer. No internal net may carry
+a port's name, since the netlist writer does not escape a net name's brackets
+and would join such a net to the port: a scripted ECO after routing renames
+any that the reordering left behind (run m4 had 12), with the wiring
+unchanged.
+
 Every register bank of 4 bits or more that holds its value under an enable is
 clocked through an ``aoa_clock_gate``, the kit's ICG with its test enable on
 ``scan_en``. Counters and one-bit controls use plain enables.
@@ -1049,7 +1061,10 @@ Clock tree
 ----------
 
 The core tree starts at the ``clk`` pin in the middle channel. It is built to meet
-the 60 ps clock-pin slew of sign-off at the slow corner too. The tree builder
+the 60 ps clock-pin slew of sign-off at the slow corner too. The tree builder's
+sink clusters are at most 20 um across: with its own choice of 50 um, the
+leaves of the sparse gated branches in the ingress spanned 50 to 58 um in run
+m3, and their registers saw up to 203 ps of clock slew at TT. The tree builder
 balances the 297 gated branches against the free ones only coarsely (register
 arrivals from 267 to 675 ps at SS in run m2), so after it the flow balances the
 register trees itself: it measures the arrival at every register clock pin and,

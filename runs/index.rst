@@ -142,3 +142,33 @@ this folder.
      - 
      - 14,041 hold cells
      - Run m3: first full pass to the GDS
+   * - m4, clock tree
+     - ``167a5b6``, clean checkout (``make signoff``)
+     - clusters of 20 um, port buffers kept, repair
+     - -25.5
+     - -0.29
+     - +9 (15 ps margin met)
+     - 
+     - 
+     - 13,503 hold cells
+     - Run m4: the mended flow from a clean checkout, and an ECO
+   * - m4, global route
+     - ``167a5b6``
+     - global routing, timed with its parasitics
+     - -317
+     - -59.4
+     - -69
+     - 0
+     - 
+     - 
+     - Run m4: the mended flow from a clean checkout, and an ECO
+   * - m4, final
+     - ``167a5b6`` to ``64cbd59`` (same stage inputs); ECO of ``e4b9e35``
+     - three detailed routing iterations, fill, GDS, ECO; sign-off in full
+     - -308
+     - -32.0
+     - -55 (FF)
+     - 4,546 violations after the third detailed iteration
+     - 23,598
+     - 362,637 instances with fill and taps
+     - Run m4: the mended flow from a clean checkout, and an ECO

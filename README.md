@@ -11,12 +11,11 @@ AXI4-Stream, with the per-beam powers. Tables and controls are loaded over a
 register ring on its own clock. The block is built on ASAP7 for 1.0 GHz, with
 18 SRAM macros, and is closed flat as one level, `dursley_aoa`.
 
-![Routed layout of run m3](runs/m3_layout.png)
+![Routed layout of run m4](runs/m4_layout.png)
 
-The picture shows run m3's final database by unit: the measurement buffer's
-eight macros and the first solver's basis macro along the south edge, the two
-dictionary groups and the second basis macro along the north edge, the two
-solvers' halves west and east in the middle band.
+The picture shows run m4's final database by unit: the measurement buffer's
+macros along the south edge, the dictionary groups along the north edge, the
+two solvers' halves west and east in the middle band.
 
 The design is described in the [Dursley-AOA specification](doc/specification.rst),
 the ports, registers and procedures in the [Dursley-AOA interface](doc/interface.rst),
@@ -26,12 +25,14 @@ their records are listed in [Runs](runs/index.rst).
 ## Status
 
 Figures below name their run and commit; runs and their records are in
-`runs/`. Run m3 took the RTL and flow of commit `1fd1ab6` from synthesis to the
-GDS, and `signoff run` was run in full on it (record: Run m3: first full pass
-to the GDS). Its failures are listed in `signoff/pending`. The flow changed
-after run m3 (commits `1f3810f`, the scan reordering's fault below, and
-`6b94d0b`, the macros' clock feed); no routed database of the mended flow
-exists yet.
+`runs/`. Run m4 is `make signoff` from a clean checkout: a fresh clone at
+commit `167a5b6`, taken on from detailed routing at `64cbd59`, whose stage
+inputs are the same (record: Run m4: the mended flow from a clean checkout,
+and an ECO). It reproduced the whole flow to the GDS and ran `signoff run`
+in full with the project's own checks. Sign-off found a netlist fault (below),
+which the ECO stage of commit `e4b9e35` mends on the routed database; the
+checks it touches were run again on the result. Its open items are listed in
+`signoff/pending`.
 
 The RTL is frozen at commit `1fd1ab6`, with the outline of its synthesis:
 332.59 x 220.32 um die (1.510:1), sized for 52% utilization from 19,390.5 um2 of
@@ -40,66 +41,74 @@ cells and 17,576.1 um2 of macros (specification, section RTL freeze).
 Closed:
 
 - The whole RTL at full size (6 lanes, both solvers, 18 macros), pipelined for
-  1.0 GHz, and the self-checking bench of ten runs, which passes on it and on
-  the synthesized netlist from three random starts and from all ones (run m3's
-  sign-off, `gatesim` items on the synthesized netlist).
+  1.0 GHz, and the self-checking bench of ten runs, which passes on the RTL,
+  on the synthesized netlist and on run m4's final netlist after the ECO, from
+  three random starts and from all ones (sign-off's `gatesim`).
 - Mutation testing passes its bars, and coverage is 99.4% of lines and 97.2% of
   branches (sign-off of commit `a015b4d`; `mutants` and `coverage` pass again in
-  run m3's sign-off). CI runs both.
-- A routed full-size database and its GDS (run m3), with sign-off's `lock`,
-  `design`, `bench`, `coverage`, `mutants`, `size`, `placement`, `macros`,
-  `grid`, `parasitics`, `corners`, `sdc`, `constrained`, `exceptions` and
-  `goals` checks passing on it (56 minutes for the whole run; figures in
-  `runs/signoff.csv`, written by `signoff run --record`). `structure` failed
-  only on two stale `[[allow]]` entries, since removed; it then passed on the
-  same database.
+  run m4's sign-off). CI runs both; CI passed on the landing of commit
+  `d02141d` (1,208 s) with coverage in it.
+- A routed full-size database and its GDS, rebuilt from a clean checkout by
+  `make signoff` (run m4). Sign-off's `design`, `bench`, `coverage`,
+  `mutants`, `size`, `placement`, `macros`, `grid`, `parasitics`, `corners`,
+  `sdc`, `constrained`, `exceptions` and `goals` pass on it; after the ECO,
+  `structure`, `equiv` (the final netlist equals the synthesized one with
+  `scan_en` and `test_mode` at 0),
+  `gatesim`, `crossings`, `power` (105.1 mW) and `ir` (1.107% drop, 2.5%
+  allowed) pass too (`signoff run --only` on the ECO's database; figures in
+  `runs/signoff.csv` from the full run, written by `signoff run --record`).
+- The netlist fault of run m4: the mended scan reordering (commit `1f3810f`),
+  which moves each `scan_out` port onto a buffer of its own, left the port's
+  old net with the port's name, and OpenROAD's netlist writer joined such nets
+  to the ports (12 of them). A scripted ECO stage after routing
+  (`flow/eco_names.tcl`, part of `make final`) renames them without touching
+  the wiring, and `make eco-names-selftest` shows it finding a planted one.
 - Scan: 16 chains (15 on `clk`, one on `ring_clk`), stitched by location after
-  global placement and reordered by clock leaf after the tree; shifted through
-  in a gate-level simulation of run m3's final database (24,180 flops; 1,666 s in
-  Icarus). The same check fails on a copy with three chains broken and on one
-  with an SI cut.
-- Four-state simulation of run m3's final database: no control output unknown
-  from the reset release on.
-- SLVT share 4.7% (17,225 of 364,472 instances, fill and taps counted) and the
-  floorplan check (utilization 51.12% at the floorplan, M7 reserve 1,733 of 5,197
-  tracks, macro rows, pins, chains) on run m3's final database.
-- CI (`make ci` through `.ci/run`) passed from an empty build folder on commit
-  `ebc1e9c`; coverage has been added to it since and has not yet run in CI.
+  global placement and reordered by clock leaf after the tree, with a guard
+  that no functional pin changes driver. Every signal port meets the logic
+  through a buffer (sign-off's port-buffer item passes on run m4); a pass after
+  the last repair puts back lost port buffers, with its self-test.
+- Scan shift simulation of run m4's final database after the ECO: all 16
+  chains (24,180 flops) shift with no mismatch and no unknown (1,522 s in
+  Icarus). Before the ECO the same check failed, 10 chains shifting unknowns,
+  so it caught the netlist fault as well.
+- Four-state simulation of run m4's final database after the ECO: no control
+  output unknown from the reset release on. SLVT share 4.7% (17,124 of 362,637
+  instances) and the floorplan check (utilization 51.12% at the floorplan, M7
+  reserve 1,733 of 5,197 tracks) on run m4 before the ECO, which changes
+  neither.
 
 Open (each with its row in `signoff/pending`):
 
-- Function of run m3's routed database: the scan reordering after the tree
-  moved the functional loads of the buffer that drives each `scan_out` port to
-  the chain's new last flop (16 nets). Sign-off's `crossings`, `equiv` (192
-  registers differ from the synthesized netlist), `rtl` and `gatesim` (every run
-  on the final netlist) fail for it, and `power` and `ir` cannot run. The flow
-  is mended (commit `1f3810f`, with a guard and its self-test); run to the
-  tree stage again (trial m3b), it kept every functional pin's driver and
-  reached setup -37.9 ps, TNS -0.20 ns after the tree's repair. Run m3's
-  database keeps the fault until the next routed run.
-- Setup at SS after routing: WNS -227 ps, 994 of 50,479 endpoints, TNS -44.7 ns
-  in `func`. Hold: worst -43 ps at FF, 63 endpoints. Removal of `rst_n` at the
-  core reset synchronizer in `shift`: -74 ps at SS.
-- Clock tree: clock-pin slew at TT up to 203 ps, 261 of 24,184 pins over the 60
-  ps limit. The macros are clocked between 37 ps after and 59 ps before their
-  channel registers rather than 30 ps before (DR-7), and 7,348 of the 15,257 hold
-  buffers sit in front of the macro pins (run m3). The flow now takes each
-  macro's feed point from measured arrivals (commit `6b94d0b`); at the tree
-  stage (trial m3c, not routed) that left 14,041 hold cells, 6,050 of them at
-  the macro pins, with eight macros 51 to 61 ps early and the others not yet.
-- Electrical: input slew up to 0.85 ns at the scan enable tree's second level,
-  2,448 pins over at SS; one register output over its capacitance limit; six
-  scan ports without a port buffer.
-- Routing: detailed routing was stopped after three iterations with 4,411
-  violations (2 h 41 min, 48.9 GB peak on 8 threads); sign-off's routing check
-  finds 314 shorts and the rules broken in 23 items, LVS 190 shorts, and the DRC
-  deck 126 M4, M5 and V4 markers.
+- Setup at SS after routing: WNS -308 ps, 989 of 50,479 endpoints, TNS -32.0 ns
+  in `func` (run m4; after the tree -25.5 ps). Hold: worst -55 ps at FF, 108
+  endpoints. Removal of `rst_n` at the core reset synchronizer in `shift`:
+  -62 ps at SS. The gated branches of the ingress and the measurement buffer
+  arrive up to 143 ps later once routed than the tree stage estimated, which
+  the balancing and the hold repair rely on; the correlators' high-fanout
+  selects run through chains of ten repair buffers.
+- Clock tree: clock-pin slew at TT up to 227 ps, 249 of 24,184 pins over the
+  60 ps limit, on the same gated branches (clusters of 20 um did not cure it);
+  one port register 78 ps from the port registers' mean at SS (50 ps allowed).
+  Macros clocked 4 to 89 ps before their channel registers, one 25 ps after
+  (DR-7 asks 30 ps before); 5,982 of the 13,503 hold cells sit in front of the
+  macro pins (run m4, tree stage).
+- Electrical: input slew up to 1.0 ns at the `scan_out` port buffers, 2,328
+  pins over at SS; one register over its capacitance limit. No electrical
+  repair runs after the reordering's last move or after routing.
+- Routing: detailed routing stops after three iterations (2 h 24 min, 49.0 GB
+  on 8 threads in run m4) with 4,546 violations; sign-off's routing check
+  finds 314 shorts and the rules broken in 23 items, LVS 180 shorts, and the
+  DRC deck 105 markers in seven rules.
+- `rtl`: 1,033 of 24,899 registers of run m4's final netlist differ from the
+  RTL, nearly all in the Gram-Schmidt units' pipelines, while the same netlist
+  equals the synthesized one and passes the bench; not yet traced.
 - Size: 135,656 cells, 2.7 times the plan's estimate of about 50,000 and above
   the specification's ceiling of 100,000, within the 1.5 times that the size
   check allows (it passes).
-- `make signoff` has not yet been run from a clean checkout: run m3 was built
-  stage by stage in one build folder, and its sign-off run and own checks were
-  started by hand side by side.
+- Run m4's full sign-off predates the ECO stage. `make signoff` now includes
+  the stage, but no full sign-off has yet run on the ECO's database; the
+  checks that the renaming touches were run on it with `signoff run --only`.
 - The late kit update and its ECO, and the hand-off views, have not been
   started.
 
@@ -107,18 +116,18 @@ Open (each with its row in `signoff/pending`):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 ns, 3% uncertainty, 5% derates | routed: WNS -227 ps, TNS -44.7 ns (994 endpoints); after the tree: -43.7 ps, TNS -2.5 ns | m3, `1fd1ab6` |
-| hold | 8 ps uncertainty, at every corner | routed: worst -13 ps at SS, -32 ps at TT, -43 ps at FF (63 endpoints) | m3, `1fd1ab6` |
-| ring clock | 8.0 ns, asynchronous to the core clock | crossings bounded to 1.0 ns by `set_max_delay`; `constrained` and `sdc` pass on the routed database | m3, `1fd1ab6` |
-| port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns | in the SDC; `sdc` passes, and port-register skew passes in `clocks` | m3, `1fd1ab6` |
-| modes | functional, and scan shift at 100 MHz | `func` and `shift` timed at SS, TT and FF; scan shift simulated through all 16 chains | m3, `1fd1ab6` |
-| clock slew | 60 ps at TT | 203 ps worst, 261 pins over | m3, `1fd1ab6` |
-| outline | 1.5:1, 52% utilization at the floorplan | 332.59 x 220.32 um die, 1.510:1, 51.12% | m3, `1fd1ab6` |
-| pins | estimate stream west, reports east, ring north | floorplan check passes on the final database | m3, `1fd1ab6` |
-| routing layers | signals M1 to M7, one M7 track in three reserved, M8 and M9 power | signals on M2 to M7; 1,733 of 5,197 M7 tracks reserved; straps on 8.2% of M7, none beside a reserved track | m3, `1fd1ab6` |
-| static IR drop | 2.5% per rail | not measured: the workload fails on run m3's netlist | m3, `1fd1ab6` |
-| SLVT share | at most 25% of instances | 4.7% (17,225 of 364,472) | m3, `1fd1ab6` |
-| size | about 50,000 cells; ceiling 100,000 | 135,656 cells, 19,014 um2 of cells | m3, `1fd1ab6` |
+| core clock, setup at SS | 1.0 ns, 3% uncertainty, 5% derates | routed: WNS -308 ps, TNS -32.0 ns (989 endpoints); global route: -317 ps; after the tree: -25.5 ps, TNS -0.29 ns | m4, `167a5b6` |
+| hold | 8 ps uncertainty, at every corner | routed: worst -48 ps at SS (22 endpoints), -52 ps at TT (54), -55 ps at FF (108) | m4, `167a5b6` |
+| ring clock | 8.0 ns, asynchronous to the core clock | crossings bounded to 1.0 ns by `set_max_delay`; `constrained` and `sdc` pass on the routed database | m4, `167a5b6` |
+| port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns | in the SDC; `sdc` passes; port-register skew on `clk` 78 ps at SS for one register (50 ps allowed) | m4, `167a5b6` |
+| modes | functional, and scan shift at 100 MHz | `func` and `shift` timed at SS, TT and FF; scan shift simulated through all 16 chains | m4, ECO of `e4b9e35` |
+| clock slew | 60 ps at TT | 227 ps worst, 249 pins over | m4, `167a5b6` |
+| outline | 1.5:1, 52% utilization at the floorplan | 332.59 x 220.32 um die, 1.510:1, 51.12% | m4, `167a5b6` |
+| pins | estimate stream west, reports east, ring north | floorplan check passes on the final database | m4, `167a5b6` |
+| routing layers | signals M1 to M7, one M7 track in three reserved, M8 and M9 power | signals on M2 to M7; 1,733 of 5,197 M7 tracks reserved | m4, `167a5b6` |
+| static IR drop | 2.5% per rail | 1.107% (7.7 mV), at 105.1 mW | m4, ECO of `e4b9e35` |
+| SLVT share | at most 25% of instances | 4.7% (17,124 of 362,637) | m4, `167a5b6` |
+| size | about 50,000 cells; ceiling 100,000 | 135,656 cells, 23,598 um2 of cells routed | m4, `167a5b6` |
 | lanes | 6 to 10 | 6 | lane trial, `b69c82d` |
 | occasion | at most 625,000 cycles | 387,174 cycles | bench workload, `a015b4d` |
 | cycles beyond the sweeps | at most 57,856 | 37,649 | bench workload, `a015b4d` |
@@ -134,10 +143,10 @@ project's sign-off: only its `SIGNOFF PASS` verdict signs the design off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check, and that check's own test on a spoiled database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/` |
-| `make signoff` | the flow to GDS, then `signoff run` in full and the project's own checks of the final database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/`; `make final` ends with the scripted ECO on the routed database |
+| `make signoff` | the flow to GDS and its ECO, then `signoff run --record` in full beside the project's own checks of the final database |
 | `make scan-shift`, `make four-state`, `make check-final`, `make check-floorplan-final` | the project's own checks of the final database, each also run by `make signoff` |
-| `make scan-shift-selftest`, `make four-state-selftest`, `make check-final-selftest`, `make scan-restitch-selftest` | each own check, or the scan reordering's guard, on a spoiled input, where it must fail |
+| `make scan-shift-selftest`, `make four-state-selftest`, `make check-final-selftest`, `make scan-restitch-selftest`, `make port-buffers-selftest`, `make eco-names-selftest` | each own check, or guard, on a spoiled input, where it must fail or act |
 | `make macro-clock` | each macro's clock arrival against its channel registers, and the hold buffers at its pins (a report) |
 | `python3 model/make_cases.py` | writes the bench's cases under `tests/cases/` from the reference model |
 
