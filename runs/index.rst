@@ -164,7 +164,7 @@ this folder.
      - Run m4: the mended flow from a clean checkout, and an ECO
    * - m4, final
      - ``167a5b6`` to ``64cbd59`` (same stage inputs); ECO of ``e4b9e35``
-     - three detailed routing iterations, fill, GDS, ECO; sign-off in full
+     - three detailed routing iterations, fill, GDS, ECO; sign-off in full (OPEN at ``565c4a6``)
      - -308
      - -32.0
      - -55 (FF)

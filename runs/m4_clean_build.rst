@@ -195,8 +195,18 @@ with its row in ``signoff/pending``:
        V4.S.1-2-3 (15) and V5.S.1-2-3 (3) markers in the 157 of 782 windows
        the deck ran on.
 
-``runs/signoff.csv`` holds the figures that the full run recorded (before the
-ECO, which changes no figure in it). The project's own checks: on the
+``make signoff`` at commit ``565c4a6`` in the same build folder then ran the
+ECO stage and ``signoff run --record`` in full on the ECO's database (about
+47 minutes)::
+
+   SIGNOFF OPEN dursley_aoa (not signed off): 20 passed; open: rtl, routing,
+   drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+Every failure there stands in ``signoff/pending`` with the figures above,
+which it repeated; ``runs/signoff.csv`` holds its figures. Its own checks
+passed: scan shift (16 chains, 1,537 s of simulation), four-state, the final
+check and the floorplan check. The project's own checks: on the
 database before the ECO, ``make check-final`` passed (SLVT 4.7%, 17,124 of
 362,637 instances), ``make check-floorplan-final`` passed (0 failures),
 ``make four-state`` passed and ``make scan-shift`` failed (the fault above). On

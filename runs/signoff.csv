@@ -11,6 +11,7 @@ dursley_aoa,hold_slack_ns,-0.062013
 dursley_aoa,max_delays_ns,1
 dursley_aoa,occasion_cycles_beyond_sweeps,37648.7
 dursley_aoa,period_ns,1
+dursley_aoa,power_mw,105.109
 dursley_aoa,setup_slack_ns,-0.307754
 dursley_aoa,synth_cells,135638
 dursley_aoa,timed_endpoints,101246

@@ -30,9 +30,11 @@ commit `167a5b6`, taken on from detailed routing at `64cbd59`, whose stage
 inputs are the same (record: Run m4: the mended flow from a clean checkout,
 and an ECO). It reproduced the whole flow to the GDS and ran `signoff run`
 in full with the project's own checks. Sign-off found a netlist fault (below),
-which the ECO stage of commit `e4b9e35` mends on the routed database; the
-checks it touches were run again on the result. Its open items are listed in
-`signoff/pending`.
+which the ECO stage of commit `e4b9e35` mends on the routed database. `make
+signoff` at commit `565c4a6`, in the same build folder, then ran the ECO
+stage and sign-off in full again on the ECO's database: SIGNOFF OPEN, 20
+checks passed, and every failure (`rtl`, `routing`, `drc`, `lvs`, `slack`,
+`clocks`, `electrical`) stands in `signoff/pending`. It is not signed off.
 
 The RTL is frozen at commit `1fd1ab6`, with the outline of its synthesis:
 332.59 x 220.32 um die (1.510:1), sized for 52% utilization from 19,390.5 um2 of
@@ -49,14 +51,13 @@ Closed:
   run m4's sign-off). CI runs both; CI passed on the landing of commit
   `d02141d` (1,208 s) with coverage in it.
 - A routed full-size database and its GDS, rebuilt from a clean checkout by
-  `make signoff` (run m4). Sign-off's `design`, `bench`, `coverage`,
-  `mutants`, `size`, `placement`, `macros`, `grid`, `parasitics`, `corners`,
-  `sdc`, `constrained`, `exceptions` and `goals` pass on it; after the ECO,
-  `structure`, `equiv` (the final netlist equals the synthesized one with
-  `scan_en` and `test_mode` at 0),
-  `gatesim`, `crossings`, `power` (105.1 mW) and `ir` (1.107% drop, 2.5%
-  allowed) pass too (`signoff run --only` on the ECO's database; figures in
-  `runs/signoff.csv` from the full run, written by `signoff run --record`).
+  `make signoff` (run m4), with the ECO. On it sign-off's `design`, `bench`,
+  `coverage`, `mutants`, `size`, `placement`, `structure`, `equiv` (the final
+  netlist equals the synthesized one with `scan_en` and `test_mode` at 0),
+  `crossings`, `gatesim`, `power` (105.1 mW), `ir` (1.107% drop, 2.5% allowed),
+  `macros`, `grid`, `parasitics`, `corners`, `sdc`, `constrained`,
+  `exceptions` and `goals` pass (figures in `runs/signoff.csv`, written by
+  `signoff run --record`).
 - The netlist fault of run m4: the mended scan reordering (commit `1f3810f`),
   which moves each `scan_out` port onto a buffer of its own, left the port's
   old net with the port's name, and OpenROAD's netlist writer joined such nets
@@ -106,9 +107,6 @@ Open (each with its row in `signoff/pending`):
 - Size: 135,656 cells, 2.7 times the plan's estimate of about 50,000 and above
   the specification's ceiling of 100,000, within the 1.5 times that the size
   check allows (it passes).
-- Run m4's full sign-off predates the ECO stage. `make signoff` now includes
-  the stage, but no full sign-off has yet run on the ECO's database; the
-  checks that the renaming touches were run on it with `signoff run --only`.
 - The late kit update and its ECO, and the hand-off views, have not been
   started.
 
