@@ -57,7 +57,7 @@ ROUTE_STAMP     := $(STAMPS)/route.$(ROUTE_HASH)
 FINAL_STAMP     := $(STAMPS)/final.$(ROUTE_HASH)
 ECO_STAMP       := $(STAMPS)/eco.$(ECO_HASH)
 
-.PHONY: signoff-frozen signoff-eco lane-proof lane-proof-selftest synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock picture scan-restitch-selftest port-buffers-selftest eco-names-selftest
+.PHONY: signoff-frozen signoff-eco lane-proof lane-proof-selftest synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock clock-pins picture scan-restitch-selftest port-buffers-selftest eco-names-selftest
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global_place: $(GLOBAL_STAMP)
@@ -253,6 +253,12 @@ picture:
 MACRO_CLOCK_ODB ?= $(OUT)/final.odb
 macro-clock:
 	$(ORFS) run RUN_SCRIPT=flow/report_macro_clock.tcl RUN_LOG_NAME_STEM=macro_clock AOA_ODB=$(MACRO_CLOCK_ODB)
+
+# Clock-pin slew and port-register skew of a stage's database, on placement
+# estimates (make clock-pins CLOCK_PINS_ODB=build/dursley_aoa/global_route.odb)
+CLOCK_PINS_ODB ?= $(OUT)/global_route.odb
+clock-pins:
+	$(ORFS) run RUN_SCRIPT=flow/report_clock_pins.tcl RUN_LOG_NAME_STEM=clock_pins AOA_ODB=$(CLOCK_PINS_ODB)
 
 # The port buffer pass must find and buffer again the two ports whose buffers
 # are bypassed on a copy of the placed database.
