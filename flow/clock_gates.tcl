@@ -60,6 +60,97 @@ proc aoa_gates::find {parent_name i} {
   return $i
 }
 
+# Macro outlines, with abutting macros joined into one
+proc aoa_gates::macro_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set kept {}
+      foreach other $result {
+        lassign $other u0 v0 u1 v1
+        if {$u0 <= $x1 && $x0 <= $u1 && $v0 <= $y1 && $y0 <= $v1} {
+          lassign [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]] x0 y0 x1 y1
+          set joined 1
+        } else {
+          lappend kept $other
+        }
+      }
+      set result [concat $kept [list [list $x0 $y0 $x1 $y1]]]
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+# Splits every group that has sinks beside a macro on two opposite sides at
+# the macro's middle line. Sinks in the row just past a macro's end chain
+# the channels on either side into one group, and the tree builder then
+# runs leaf nets across the macro (on run m5, 63 um leaves over a 33 um
+# macro pair in the ingress's ring gates, with 86 ps of clock slew at TT).
+proc aoa_gates::split_at_macros {groups boxes} {
+  set result {}
+  while {[llength $groups] > 0} {
+    set groups [lassign $groups group]
+    set split 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set sides {}
+      foreach sink $group {
+        lassign $sink iterm x y
+        if {$y > $y0 && $y < $y1} {
+          if {$x < $x0} {
+            dict set sides west 1
+          } elseif {$x > $x1} {
+            dict set sides east 1
+          }
+        }
+        if {$x > $x0 && $x < $x1} {
+          if {$y < $y0} {
+            dict set sides south 1
+          } elseif {$y > $y1} {
+            dict set sides north 1
+          }
+        }
+      }
+      if {[dict exists $sides west] && [dict exists $sides east]} {
+        set axis 1
+        set middle [expr {($x0 + $x1) / 2}]
+      } elseif {[dict exists $sides south] && [dict exists $sides north]} {
+        set axis 2
+        set middle [expr {($y0 + $y1) / 2}]
+      } else {
+        continue
+      }
+      set low {}
+      set high {}
+      foreach sink $group {
+        if {[lindex $sink $axis] < $middle} {
+          lappend low $sink
+        } else {
+          lappend high $sink
+        }
+      }
+      lappend groups $low $high
+      set split 1
+      break
+    }
+    if {!$split} {
+      lappend result $group
+    }
+  }
+  return [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $result]
+}
+
 proc aoa_gates::centre {group} {
   set sx 0
   set sy 0
@@ -78,6 +169,7 @@ proc aoa_gates::run {} {
   set gates 0
   set copies 0
   set moved 0
+  set boxes [macro_boxes $block]
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -102,6 +194,7 @@ proc aoa_gates::run {} {
       continue
     }
     set groups [sink_groups $sinks [expr {round($distance * [$block getDbUnitsPerMicron])}]]
+    set groups [split_at_macros $groups $boxes]
 
     # The largest group keeps the gate
     lassign [centre [lindex $groups 0]] x y

@@ -206,8 +206,12 @@ proc aoa_macro::feed {entry lead buffer_delay} {
   set target [expr {[mean_arrival $registers] - $lead}]
   set feed [[$leaf findITerm A] getNet]
   set feed_arrival [net_arrival $feed]
+  # A balancing chain's BUFx2 is sized for the one load beside it. On run m5,
+  # trims hung on three chain nets of 55 to 102 um made those buffers 20 to
+  # 40 ps slower at SS, and the 690 registers below two of them were the
+  # latest on clk. The feed climbs past chain nets to the tree net above.
   for {set level 0} {$level < 16} {incr level} {
-    if {$feed_arrival + $buffer_delay <= $target} {
+    if {$feed_arrival + $buffer_delay <= $target && ![string match clock_balance_net_* [$feed getName]]} {
       break
     }
     set up [parent_net $feed]
