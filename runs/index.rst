@@ -285,3 +285,29 @@ this folder.
      - 9,805
      -
      - Run m6: register names kept through synthesis, and the selects copied
+   * - m7, global route
+     - ``9517d29``: synthesis of run m6, SLVT sequential cells barred, balancing again after the macro feeds
+     - empty build folder to global routing, repair on its parasitics
+     - +0.05
+     - 0.0
+     - met (15 ps margin)
+     - 0
+     -
+     - 159,524 instances
+     - 553.5 to 632.6 / 236.0 to 266.1
+     - 10,530
+     -
+     - Runs m7 and m8: clock gates split at macros, feeds off the chains
+   * - m8, global route
+     - ``5156843``: clock gate groups split at macros, macro feeds off the balancing chains
+     - run m7's placement, clock tree to global routing
+     - +0.06
+     - 0.0
+     - met (15 ps margin)
+     - 0
+     -
+     - 158,633 instances
+     - 542.7 to 603.0 / 235.9 to 266.0
+     - 9,571
+     -
+     - Runs m7 and m8: clock gates split at macros, feeds off the chains
