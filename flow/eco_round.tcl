@@ -356,6 +356,18 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
   }
   utl::info FLW 1052 "ECO: [dict size $touched] nets to route again, $destroyed wires removed"
 
+  # Detailed routing takes the whole die through its first iteration however
+  # few nets changed (48 minutes on run m5's timing ECO), so a round that
+  # changed nothing keeps the routing as it is.
+  if {[dict size $touched] == 0} {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    write_db $out
+    utl::info FLW 1058 "ECO: no cell changed, routing kept, written $out"
+    return
+  }
+
   # Global routing skips every net that has a wire, so it routes exactly the
   # nets above. Incremental mode does not serve here: started in a session
   # that read a routed database, it routed none of them on a test block.
