@@ -2,7 +2,7 @@
 Run k1: kit-update ECO on run m5, to global route
 ==================================================
 
-Run k1 is the kit-update ECO (``make eco`` of commit ``bd11b11``, with
+Run k1 is the kit-update ECO (``make eco`` of commit ``9517d29``, with
 ``ECO_STOP=global_route`` and 4 threads) on run m5's routed database, with
 the kit update of ``make kit-update`` (93 banned cells, M1 to M7 capacitance
 x1.08 in the layer RC and the extraction rules). It stops after global
