@@ -96,6 +96,8 @@ namespace eval aoa_macro {
   variable lead_max  100.0
   variable first_lead 60.0
   variable trim_cell  BUFx2_ASAP7_75t_L
+  variable tap_cell   BUFx4_ASAP7_75t_L
+  variable tap_delay  25.0
   variable created    0
 }
 
@@ -182,6 +184,8 @@ proc aoa_macro::input_slack {macro} {
 # rest with small buffers. Earlier trim buffers are removed first.
 proc aoa_macro::feed {entry lead buffer_delay} {
   variable trim_cell
+  variable tap_cell
+  variable tap_delay
   variable created
   lassign $entry macro buffer leaf registers
   set block [ord::get_db_block]
@@ -211,7 +215,7 @@ proc aoa_macro::feed {entry lead buffer_delay} {
   # 40 ps slower at SS, and the 690 registers below two of them were the
   # latest on clk. The feed climbs past chain nets to the tree net above.
   for {set level 0} {$level < 16} {incr level} {
-    if {$feed_arrival + $buffer_delay <= $target && ![string match clock_balance_net_* [$feed getName]]} {
+    if {$feed_arrival + $tap_delay + $buffer_delay <= $target && ![string match clock_balance_net_* [$feed getName]]} {
       break
     }
     set up [parent_net $feed]
@@ -222,18 +226,33 @@ proc aoa_macro::feed {entry lead buffer_delay} {
     set feed_arrival [net_arrival $feed]
   }
 
-  # Trim buffers of about 25 ps each at SS
+  # Trim buffers of about 25 ps each at SS. The first one is the tap: it
+  # stands beside the feed net's driver, so the wire to the macro loads the
+  # tap and not the register branches on the feed net. Hung on the tree
+  # directly, the feeds delayed those branches by up to 50 ps on run m8, and
+  # the balancing after them delayed every other branch to match.
   set spare [expr {$target - $feed_arrival - $buffer_delay}]
-  set trims [expr {max(0, int(round($spare / 25.0)))}]
+  set trims [expr {max(1, int(round($spare / 25.0)))}]
   lassign [$buffer getLocation] bx by
+  lassign [list $bx $by] tx ty
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] tx ty
+    }
+  }
   for {set i 0} {$i < $trims} {incr i} {
     incr created
-    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $trim_cell] "clock_macro_trim_$created"]
+    set master [expr {$i == 0 ? $tap_cell : $trim_cell}]
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_macro_trim_$created"]
     set net [odb::dbNet_create $block "clock_macro_trim_net_$created"]
     $net setSigType CLOCK
     [$trim findITerm A] connect $feed
     [$trim findITerm Y] connect $net
-    $trim setLocation [expr {$bx - 1000 * ($i + 1)}] $by
+    if {$i == 0} {
+      $trim setLocation $tx $ty
+    } else {
+      $trim setLocation [expr {$bx - 1000 * $i}] $by
+    }
     $trim setPlacementStatus PLACED
     set feed $net
   }
@@ -308,7 +327,20 @@ proc aoa_macro::settle {rounds} {
       if {abs($lead - $target) <= 10.0} {
         continue
       }
-      set buffer_delay [expr {$clock_arrival - [net_arrival [[$buffer findITerm A] getNet]]}]
+      # Back along the trims to the feed net. The wire from the tap to the
+      # macro is not in the 25 ps a trim, so the next feed takes what the
+      # last one measured beyond its trims as the buffer's delay.
+      set net [[$buffer findITerm A] getNet]
+      set trims 0
+      while {[string match clock_macro_trim_net* [$net getName]]} {
+        incr trims
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set net [[[$iterm getInst] findITerm A] getNet]
+          }
+        }
+      }
+      set buffer_delay [expr {$clock_arrival - [net_arrival $net] - 25.0 * $trims}]
       feed $entry $target $buffer_delay
       incr changed
     }
@@ -321,8 +353,8 @@ proc aoa_macro::settle {rounds} {
   }
 }
 
-# The feeds load the tree nets above them, so the register trees are
-# balanced once more and the feeds settled again.
+# The register trees are balanced once more after the feeds, and the feeds
+# settled again.
 aoa_macro::settle 3
 aoa_balance::run {clk ring_clk}
 detailed_placement

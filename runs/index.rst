@@ -311,3 +311,55 @@ this folder.
      - 9,571
      -
      - Runs m7 and m8: clock gates split at macros, feeds off the chains
+   * - m9, global route
+     - ``5156843`` with macro clock taps (commit of this record)
+     - run m7's placement, clock tree to global routing
+     - -12.0
+     - -0.060
+     - met (15 ps margin)
+     - 0
+     -
+     - 157,036 instances
+     - 521.3 to 568.2 / 236.0 to 266.1
+     - 8,774
+     -
+     - Runs m9 and m10: macro clock taps, and margins at global route
+   * - m10, global route
+     - run m9 with margins of 20% on slew and 15 ps on setup at global route
+     - global routing and its repair, stopped in the hold pass
+     - -11.5
+     -
+     -
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - Runs m9 and m10: macro clock taps, and margins at global route
+   * - m5e
+     - timing ECO of ``9517d29`` on run m5's routed database
+     - repairs done (131 cells), detailed routing in its third attempt
+     - +0.3 before routing
+     -
+     - 15.9 / 5.7 before routing
+     -
+     -
+     -
+     -
+     -
+     - 46.9 GB (second attempt, first two iterations)
+     - Run m5e: the timing ECO on run m5
+   * - k1
+     - kit-update ECO of ``9517d29`` on run m5's routed database
+     - repairs and global routing of the changed nets
+     - -24.8
+     - -0.91
+     - 13.7 / 5.7
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - Run k1: kit-update ECO on run m5, to global route
