@@ -312,7 +312,7 @@ this folder.
      -
      - Runs m7 and m8: clock gates split at macros, feeds off the chains
    * - m9, global route
-     - ``5156843`` with macro clock taps (commit of this record)
+     - ``e7750c2``: macro clock taps
      - run m7's placement, clock tree to global routing
      - -12.0
      - -0.060

@@ -1,0 +1,110 @@
+=====================================
+Run m5e: the timing ECO on run m5
+=====================================
+
+Run m5e is the timing ECO of the final stage (``flow/eco_timing.tcl`` with
+``flow/eco_round.tcl`` of commit ``9517d29``) on run m5's routed database,
+in run m5's clone, on 8 threads. The round extracts the routed database,
+times both modes at SS and FF, repairs slew, setup, hold and removal, legalizes
+the new cells with every other cell locked, removes the wires of the changed
+nets, routes them globally and then runs detailed routing on the block.
+
+Repairs
+=======
+
+The round's first timing matched sign-off's on run m5 to the picosecond.
+
+.. code-block:: text
+
+   ECO slack, start, func SS: setup -11.4 ps (14 ends, -54 ps), hold 15.1 ps (0 ends, 0 ps)
+   ECO slack, start, shift SS: ... removal -63.8 ps (4 ends, -220 ps)
+   ECO slack, start, shift FF: ... removal -38.5 ps (4 ends, -153 ps)
+   ECO electrical, start: 465 pins over their slew limit, 0 over their capacitance limit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup, SS
+     - Hold, SS / FF
+     - Removal in ``shift``, SS / FF
+     - Slew misses
+     - Cells changed
+   * - Start
+     - -11.4 ps, 14 endpoints
+     - 15.1 / -0.5 ps
+     - -63.8 / -38.5 ps
+     - 465
+     -
+   * - Electrical repair
+     - -11.4 ps
+     - 15.1 / -0.5 ps
+     - -63.8 / -38.5 ps
+     - 11
+     - 104 buffers, 8 resized
+   * - Setup repair (no margin)
+     - +0.3 ps
+     - 15.1 / -0.5 ps
+     - -63.8 / -38.5 ps
+     - 11
+     - 8 more resized
+   * - Hold and removal repair
+     - +0.3 ps
+     - 15.9 / 5.7 ps
+     - +31.7 / +6.6 ps
+     - 11
+     - 11 more buffers
+   * - Legalized
+     - +0.3 ps
+     - 15.9 / 5.7 ps
+     - +31.7 / +6.6 ps
+     - 11
+     - 131 of 149,665 (0.09%), 251 nets to route again
+
+The eleven slew misses left are the D pins of
+``u_meas_buffer.g_channel[0..2].wdata[40]``, ``u_ingress.new_word[1]`` and
+gates beside them, at up to 339 ps, which neither electrical pass mended.
+
+Detailed routing
+================
+
+The router takes the whole block through every iteration, however few nets
+changed: its first iteration took 48 minutes and 46.4 GB, as long as the
+first iteration of run m5's own detailed routing, and left 4,071
+violations. It also stops whenever a net that it rips up has a pin without
+an access point (DRT-1231). The round then removes that net's wire and
+starts detailed routing again from the first iteration, since the stopped
+run writes nothing back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Stopped by DRT-1231 on
+     - Iterations done, violations
+   * - 1
+     - ``u_squint.g_ratio[12].ratio[11]`` SE and ``u_solver_lo.g_path[3].atom[0]`` SE, at 20% of the first iteration
+     -
+   * - 2
+     - ``u_solver_lo.u_gram_schmidt.total_sum[11]`` SI, in the third iteration
+     - 4,071, 2,642
+   * - 3
+     - (running when this record was written)
+     - 6,694
+
+None of these nets was changed by the ECO. ``pin_access`` on run m5's
+routed database and on the round's database before detailed routing (a
+rerun that stopped after global routing) found a preferred access point on
+every one of about 528,000 signal pins, so the missing access points arise
+inside the router's workers, not in the pin access step.
+
+Open
+====
+
+* A timing ECO on this block costs a whole detailed routing or more,
+  which puts ``make final`` beyond a working day and, with it, ``make
+  signoff`` from a clean checkout. Rounds that change no cell now keep the
+  routing (commit ``3c4187f``), and the repair after global routing aims
+  inside the limits, so that the routed block needs no round.
+* The setup repair of the round used no margin, and reached +0.3 ps before
+  routing.
