@@ -101,10 +101,12 @@ inside the router's workers, not in the pin access step.
 Open
 ====
 
-* A timing ECO on this block costs a whole detailed routing or more,
-  which puts ``make final`` beyond a working day and, with it, ``make
-  signoff`` from a clean checkout. Rounds that change no cell now keep the
-  routing (commit ``3c4187f``), and the repair after global routing aims
-  inside the limits, so that the routed block needs no round.
+* A timing ECO on this block costs a whole detailed routing or more, which
+  puts ``make final``, and with it ``make signoff`` from a clean checkout,
+  beyond a working day. Rounds that change no cell now keep the routing
+  (commit ``3c4187f``). Margins for the repair at global route, so that the
+  routed block would need no round, cost 1,073 buffers and left setup where
+  it was (run m10), and were not kept. Routing only the changed nets, with
+  every other net held as special wiring, is the next thing to try.
 * The setup repair of the round used no margin, and reached +0.3 ps before
   routing.
