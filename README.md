@@ -34,21 +34,35 @@ The last sign-off in full is run m5: the frozen RTL through the flow of
 commit `157b432`, which builds the clock tree for the wires it gets and
 repairs timing again at global route (record: Run m5: clock gates with their
 registers, repair at global route). Detailed routing converged to no
-violation for the first time, and `make signoff` in the run's clone gave
-SIGNOFF FAIL, with 20 checks passed, `rtl` and `clocks` open, and `routing`,
-`drc`, `lvs`, `slack` and `electrical` failing only because six rows of run
-m4 in `signoff/pending` had nothing left under them. Those rows were removed
-and the rest brought to run m5; every remaining miss stands in
-`signoff/pending`, and `signoff run --only lvs,slack,electrical` on the
-updated list gave `lvs` passed and the other two open. Setup at SS reads -11.4 ps (run m4: -308 ps), hold is met
+violation, and `make signoff` in the run's clone gave SIGNOFF FAIL only
+because six rows of run m4 in `signoff/pending` had nothing left under
+them. Those rows were removed; every remaining miss stands in
+`signoff/pending`. Setup at SS reads -11.4 ps (run m4: -308 ps), hold is met
 at every corner, and routing, DRC and LVS are clean.
 
-After run m5, synthesis keeps register names, which leaves 84 of sign-off's
-1,033 `rtl` misses on the synthesized netlist, and the correlators' selects
-are copied in the RTL (run m6, commits `51e5e89` and `0a17df3`, taken to
-global route: setup -9.0 ps after repair, clock spread 12.2 ps). The timing
-ECO on the routed database is now part of the final stage (commit
-`b2b5b7e`); neither it nor the RTL change has run on a routed database yet.
+Since run m5 (all taken to global route, none routed in detail):
+
+- Synthesis keeps register names and the correlators' selects are copied in
+  the RTL (run m6). Sign-off's `rtl` check on run m7's netlist at global
+  route leaves only the 84 constant correlator bits (the row is marked as a
+  check limitation, with `make lane-proof` standing in), and `equiv` passes.
+- Clock slew and port skew traced on run m5: leaf nets run across a macro
+  pair, and macro feeds loading balancing-chain buffers. Clock gate groups
+  are now split at macros, the feeds stay off the chains (run m8), and each
+  feed hangs on a tap of its own (run m9). At global route run m9 has `clk`
+  skew of 47 ps (run m7: 79 ps), a worst estimated clock-pin slew of 42 ps
+  with none over 60 ps, and 1,099 hold buffers at the 1,842 macro inputs
+  (run m5: 2,224). Setup is 12 ps short there on one Gram-Schmidt path.
+- The timing ECO ran on run m5's routed database (run m5e): setup +0.3 ps,
+  removal +31.7 ps and 11 slew misses (465 before) ahead of its detailed
+  routing, which stopped twice on pins without access points and was still
+  running when this was written. Each such stop restarts the router from
+  its first iteration, and one pass costs as much as the block's own
+  detailed routing, so `make signoff` from a clean checkout does not fit a
+  working day.
+- The kit-update ECO ran on run m5 up to global route (run k1): 377 banned
+  SLVT flops swapped for their LVT twins, 0.42% of cells changed beyond
+  them, the ECO checks pass, and setup stays 24.8 ps short at SS.
 
 The RTL was frozen at commit `1fd1ab6`, with the outline of its synthesis:
 332.59 x 220.32 um die (1.510:1), sized for 52% utilization from 19,390.5 um2
@@ -109,36 +123,30 @@ Closed:
   the block's own paths (`make views-compare`); and the
   [integration notes](doc/integration.rst).
 
-Open (each sign-off miss with its row in `signoff/pending`, figures of run m5):
+Open (each sign-off miss with its row in `signoff/pending`; sign-off figures
+of run m5):
 
-- Setup at SS: -11.4 ps, 14 endpoints, TNS -0.054 ns, on the ingress's
-  read-modify-write path. Removal of `rst_n` in `shift`: -64 ps at SS (the
-  flow's repairs before routing time `func` only). The scripted timing ECO on
-  the routed database (`flow/eco_timing.tcl`, part of `make final` since
-  commit `b2b5b7e`) repairs slew, capacitance, setup, hold and removal in
-  both modes on extracted parasitics. On a copy of run m4's database, stopped
-  before its detailed routing, it brought setup from -308 to -13.7 ps, hold
-  to +5.0 ps at FF and removal to +5.7 ps, with 1,201 of 152,041 cells
-  changed. It has not yet run on a routed run to the end.
-- Electrical: 465 pins over the 320 ps slew limit at SS, 2 at TT and FF.
-- Clocks: clock-pin slew at TT up to 85.8 ps, 44 pins over 60 ps; four port
-  registers up to 55.4 ps from the mean (50 allowed). Macro leads are 40 to
-  117 ps against a target of 100, with 2,224 hold buffers at the 1,842 macro
-  pins (5,982 in run m4); the feed walk up the register tree does not settle.
-- `rtl`: 1,033 registers with run m4's synthesis. Traced to synthesis and
-  fixed there (record of run m6); 84 remain on the synthesized netlist, the
-  correlator lanes' constant-1 bits, which the check cannot pair, and
-  `make lane-proof` proves them constant. Not yet on a routed run.
+- Setup at SS: -11.4 ps, 14 endpoints, on the ingress's read-modify-write
+  path. Removal of `rst_n` in `shift`: -64 ps at SS. Electrical: 465 pins
+  over the 320 ps slew limit at SS. The timing ECO (run m5e) repairs all
+  three before its routing; its routed result is not signed off.
+- Clocks: clock-pin slew at TT up to 85.8 ps (44 pins over 60 ps) and four
+  port registers up to 55.4 ps from the mean (50 allowed). Both causes are
+  fixed in the flow and read within the limits at global route (runs m8 and
+  m9, placement estimates); not yet routed.
+- `rtl`: 84 registers, the correlator lanes' constant bits, which the check
+  starts at 0 and so cannot pair (a check limitation; `make lane-proof`
+  proves them constant). Not yet on a routed run.
+- The timing ECO's detailed routing takes the whole block through every
+  iteration and restarts on each pin-access stop (DRT-1231). Routing only
+  the changed nets, with the rest held, is the next step.
 - Detailed routing needs about 47 GB on this block (48.9 GB for the process
-  in run m5): the installed router keeps each worker's rule-check data until
-  its batch of 1,024 workers ends, and no setting changes that (a fixed
-  allocator threshold changed nothing), so it runs with swap.
-- The kit-update ECO (`make eco`) and its sign-off configuration
-  (`signoff/dursley_aoa_eco.toml`) are written; the ECO ran on run m4's
-  database up to global routing with a stand-in kit (207 SLVT scan flops
-  replaced, setup -3.2 ps, 1.30% of cells changed beyond the swaps). It has
-  not been routed or signed off, and the ECO database's views are not built.
-  Release 1.0 has not been made.
+  in run m5, 46.9 GB in the ECO's): the installed router keeps each worker's
+  rule-check data until its batch of 1,024 workers ends, and no setting
+  changes that, so it runs with swap.
+- The kit-update ECO has run only to global route (run k1, setup 24.8 ps
+  short). The ECO database has not been routed or signed off and its views
+  are not built. Release 1.0 has not been made.
 
 ## Targets and measured results
 
