@@ -407,30 +407,42 @@ and the sections Pins and Routing over the block hold for both databases.
 ``make views-eco`` writes the ECO's views with the update's extraction rules,
 and ``make pin-order-check`` compares its pins with the committed order.
 
+The release's ECO database has not been built yet. The scripts were tried on
+run m5's routed database up to global routing (run k1), where the only
+banned cells were SLVT scan flops that the flow now bars anyway.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
+     - Trial on run m5, to global route (run k1)
      - ECO database
    * - Banned instances left
      - 0
+     - 0 (377 swapped)
      - not yet run
    * - Cells added, resized or moved beyond the swaps
      - 5% of standard cells
+     - 0.42%
      - not yet run
    * - Setup at SS, hold at FF
      - 0 ps
+     - -24.8 ps, +5.7 ps (before detailed routing)
      - not yet run
    * - Static drop per rail
      - 1.25% (the block's share)
+     - not run
      - not yet run
    * - Pin order against the committed file
      - no difference
+     - not run
      - not yet run
    * - Timing models against the block's port paths
      - differences as in section Port timing
+     - not run
      - not yet run
    * - Sign-off on the updated kit
      - SIGNOFF PASS
+     - not run
      - not yet run
