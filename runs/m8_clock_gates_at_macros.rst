@@ -133,7 +133,8 @@ Open
   before the feeds, 1,671 after) and moved the earliest ``clk`` registers
   from 511 to 556 ps: a feed still loads the tree net it hangs on, and the
   rebalancing delays every other branch to match. The feeds need a tap that
-  no register branch shares.
+  no register branch shares (run m9, record: Runs m9 and m10: macro clock
+  taps, and margins at global route).
 * Clock-pin slew and port skew are estimates here. Neither run was routed in
   detail, so the sign-off figures of ``clocks`` still come from run m5.
 * The tree stage's hold repair of run m8 stopped at -10.5 ps against its 15
