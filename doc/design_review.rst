@@ -75,9 +75,11 @@ Bench runs are named as the testbench names them.
        from its own input paths' setup slack (40 to 100 ps), the 16 um channels
        have room for the buffers, and the lane count follows the synthesized
        cell count.
-     - run m5: leads of 40 to 117 ps on the tree stage's database (100 ps asked at every
-       macro), 2,224 hold buffers at the macro pins against 5,982 in run m4,
-       1.2 for each pin; open until each pin has at most one
+     - run m9 (global route, not routed): each macro fed from a tap of its
+       own, leads of 54 to 130 ps on the tree stage's database (100 ps
+       asked), 1,099 hold buffers at the macro pins, 0.60 for each pin (run
+       m5 routed: 2,224; run m4: 5,982); one macro (``u_meas_4``) still has
+       380, so the limit of one a pin holds on average, not at every macro
    * - DR-8. Measurement macros stacked two high with a channel between them
        fit only in a core 185 um tall, which needs about 9,120 um^2 of cells, and
        fail at 8,000 um^2.
