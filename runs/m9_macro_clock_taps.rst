@@ -24,6 +24,11 @@ Run m9 (``flow/cts_post.tcl``):
   feed measured beyond its trims (clock pin arrival less the feed net's
   arrival less 25 ps a trim), so the wire is counted in the next feed.
 
+A first try with the tap alone left the leads at -12 to 107 ps at the tree
+stage, since every round counted the tap's wire as nothing; it was stopped
+there. With the correction the later rounds still fed 7 and 8 macros again,
+so the feeds settle better but not fully.
+
 Results at global route
 =======================
 
