@@ -339,7 +339,7 @@ this folder.
      - Runs m9 and m10: macro clock taps, and margins at global route
    * - m5e
      - timing ECO of ``9517d29`` on run m5's routed database
-     - repairs done (131 cells), detailed routing in its third attempt
+     - repairs done (131 cells); detailed routing gave up after three pin-access stops (FLW-1057)
      - +0.3 before routing
      -
      - 15.9 / 5.7 before routing

@@ -89,8 +89,13 @@ run writes nothing back.
      - ``u_solver_lo.u_gram_schmidt.total_sum[11]`` SI, in the third iteration
      - 4,071, 2,642
    * - 3
-     - (running when this record was written)
-     - 6,694
+     - ``u_squint.g_problem[1].mag[29]`` D and ``mag_l[154]`` SE, in the third iteration
+     - 6,694, 5,265
+
+The round allows three attempts, so it stopped there with FLW-1057 after
+4 h 15 min of detailed routing, and wrote no database. Run m5e therefore
+has no routed result and was not signed off. Each attempt's first iteration
+took 48 to 56 minutes and its second 50 to 51 minutes on 8 threads.
 
 None of these nets was changed by the ECO. ``pin_access`` on run m5's
 routed database and on the round's database before detailed routing (a

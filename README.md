@@ -55,11 +55,12 @@ Since run m5 (all taken to global route, none routed in detail):
   (run m5: 2,224). Setup is 12 ps short there on one Gram-Schmidt path.
 - The timing ECO ran on run m5's routed database (run m5e): setup +0.3 ps,
   removal +31.7 ps and 11 slew misses (465 before) ahead of its detailed
-  routing, which stopped twice on pins without access points and was still
-  running when this was written. Each such stop restarts the router from
-  its first iteration, and one pass costs as much as the block's own
-  detailed routing, so `make signoff` from a clean checkout does not fit a
-  working day.
+  routing. That routing stopped three times on pins without access points
+  (DRT-1231) on nets the ECO had not changed, each stop restarting the
+  router from its first iteration, and the round gave up after 4 h 15 min
+  with no database. One pass costs as much as the block's own detailed
+  routing, so the final stage as it stands fails on this block, and `make
+  signoff` from a clean checkout does not fit a working day.
 - The kit-update ECO ran on run m5 up to global route (run k1): 377 banned
   SLVT flops swapped for their LVT twins, 0.42% of cells changed beyond
   them, the ECO checks pass, and setup stays 24.8 ps short at SS.
@@ -137,9 +138,11 @@ of run m5):
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
   proves them constant). Not yet on a routed run.
-- The timing ECO's detailed routing takes the whole block through every
-  iteration and restarts on each pin-access stop (DRT-1231). Routing only
-  the changed nets, with the rest held, is the next step.
+- The timing ECO of the final stage failed on run m5 (run m5e): its
+  detailed routing takes the whole block through every iteration and
+  restarts on each pin-access stop (DRT-1231), and after three stops it
+  gives up. Routing only the changed nets, with the rest held, is the next
+  step.
 - Detailed routing needs about 47 GB on this block (48.9 GB for the process
   in run m5, 46.9 GB in the ECO's): the installed router keeps each worker's
   rule-check data until its batch of 1,024 workers ends, and no setting
