@@ -103,8 +103,52 @@ rerun that stopped after global routing) found a preferred access point on
 every one of about 528,000 signal pins, so the missing access points arise
 inside the router's workers, not in the pin access step.
 
+Routing with the other nets held (trial)
+========================================
+
+The round was run again to global routing only, which gave the same 131
+changed cells and 251 nets without wires, and that database was routed with
+every other signal net held as special wiring
+(``flow/eco_held/route_held.py``, 8 threads). Turning the 149,715 routed
+nets into special nets took 14 seconds. The router then worked only on the
+251 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 585
+     - 58
+     - 30
+     - 15
+     - 15
+     - 11
+     - 11
+
+The seven iterations took 12 min 52 s with a peak of 29.6 GB, against 48
+minutes and 46.4 GB for the first iteration of the whole-block routing. The
+11 left are M2 shorts of about 0.14 x 0.02 um between a new net and a held
+one beside a cell pin, where the held wire cannot give way. The router then
+crashed (signal 11) while writing its access points back to the database
+(``dbITerm::setAccessPoint`` in ``updateDbAccessPoints``), so nothing was
+written, and ``flow/eco_held/splice.py``, which copies the routed nets'
+wires back into the ECO's database, has not run yet. A first try that left
+the held nets' global-route guides in place stopped at once on DRT-0218.
+
 Open
 ====
+
+* Held routing: release the nets whose pins sit next to a changed cell, so
+  that the router can move them, and find what the access-point write-back
+  trips on; then splice, fill and sign off.
 
 * A timing ECO on this block costs a whole detailed routing or more, which
   puts ``make final``, and with it ``make signoff`` from a clean checkout,
