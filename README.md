@@ -141,8 +141,10 @@ of run m5):
 - The timing ECO of the final stage failed on run m5 (run m5e): its
   detailed routing takes the whole block through every iteration and
   restarts on each pin-access stop (DRT-1231), and after three stops it
-  gives up. Routing only the changed nets, with the rest held, is the next
-  step.
+  gives up. Routing only the changed nets with every other net held as
+  special wiring (`flow/eco_held/`, a trial outside the flow) took their
+  violations from 585 to 11 in 13 minutes and 29.6 GB, then the router
+  crashed while writing its access points back; that is the next step.
 - Detailed routing needs about 47 GB on this block (48.9 GB for the process
   in run m5, 46.9 GB in the ECO's): the installed router keeps each worker's
   rule-check data until its batch of 1,024 workers ends, and no setting
