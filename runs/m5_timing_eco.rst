@@ -141,7 +141,10 @@ crashed (signal 11) while writing its access points back to the database
 (``dbITerm::setAccessPoint`` in ``updateDbAccessPoints``), so nothing was
 written, and ``flow/eco_held/splice.py``, which copies the routed nets'
 wires back into the ECO's database, has not run yet. A first try that left
-the held nets' global-route guides in place stopped at once on DRT-0218.
+the held nets' global-route guides in place stopped at once on DRT-0218,
+and one with ``-no_pin_access`` (to keep the access points stored from the
+block's own routing) stopped at once on an out-of-range index in the
+router.
 
 Open
 ====
