@@ -36,7 +36,8 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/p
 PLACE_INPUTS     := flow/place.mk flow/scan_swap.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/detail_place_post.tcl
 CTS_INPUTS       := flow/cts.mk flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/port_buffers.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_post.tcl flow/final_pre.tcl
-ECO_INPUTS       := flow/eco_timing.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/eco_names.tcl
+ECO_INPUTS       := flow/eco_timing.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/eco_names.tcl \
+                    flow/eco_held/release.py flow/eco_held/route.py flow/eco_held/splice.py flow/eco_held/finish.tcl
 
 content_hash = $(firstword $(shell (echo '$(subst ',,$(1))'; cat $(2)) | sha1sum))
 SYNTH_HASH     := $(call content_hash,$(filter-out WORK_HOME=%,$(ORFS_ARGS)) $(SYNTH_INPUTS),$(SYNTH_INPUTS))
@@ -57,7 +58,7 @@ ROUTE_STAMP     := $(STAMPS)/route.$(ROUTE_HASH)
 FINAL_STAMP     := $(STAMPS)/final.$(ROUTE_HASH)
 ECO_STAMP       := $(STAMPS)/eco.$(ECO_HASH)
 
-.PHONY: signoff-frozen signoff-eco lane-proof lane-proof-selftest synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock clock-pins picture scan-restitch-selftest port-buffers-selftest eco-names-selftest
+.PHONY: signoff-frozen signoff-eco lane-proof lane-proof-selftest synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock clock-pins picture scan-restitch-selftest port-buffers-selftest eco-names-selftest eco-held-selftest
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global_place: $(GLOBAL_STAMP)
@@ -111,12 +112,20 @@ $(GRT_STAMP): | $(CTS_STAMP)
 	cp $(RESULTS)/5_1_grt.odb $(OUT)/global_route.odb
 	touch $@
 
-# Detailed routing's memory grew with its progress to 49 GB on run m4. Large
-# blocks are taken from the system and given back each time, rather than
-# kept in the allocator's heap.
+# Detailed routing's memory grew with its progress to 49 GB on run m4 and
+# 47.8 GB on run m5 (8 threads), and stayed there. The router frees each
+# region's working data when the region is done, but the C library's
+# allocator kept the freed memory of its threads' arenas. With jemalloc, which
+# gives freed pages back after two seconds, the resident size follows what is
+# in use: run m11 peaked at 37.2 GB in its first iteration (run m5: 47.8 GB)
+# and fell to 2.9 GB after it. The routing and ECO stages run with it; a
+# missing library stops them.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+WITH_JEMALLOC = test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }; \
+  LD_PRELOAD=$(JEMALLOC) MALLOC_CONF="background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0"
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.*
-	MALLOC_MMAP_THRESHOLD_=131072 $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(WITH_JEMALLOC) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(OUT)/route.odb
 	touch $@
 
@@ -128,16 +137,31 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 
 # Scripted ECO on the routed database. A timing round repairs slew,
 # capacitance, setup and hold in both modes on extracted parasitics and
-# routes the changed nets (flow/eco_timing.tcl); then internal nets that
+# routes the changed nets, and the nets beside changed cells, with every other
+# wire held (flow/eco_timing.tcl, flow/eco_held); then internal nets that
 # carry a port's name are renamed (connectivity and wiring unchanged), since
 # the netlist writer would join them to the port. It writes the level's final
 # database and GDS.
+# Rounds follow one another until one changes no cell (FLW-1058), at most
+# ECO_ROUNDS. Each repairs setup with ECO_SETUP_MARGIN to spare, since the
+# nets that it changes are estimated until they are routed: on run m5's
+# timing ECO, setup read +0.3 ps before routing and -17.8 ps at sign-off.
+ECO_ROUNDS       ?= 3
+ECO_SETUP_MARGIN ?= 10
 TIMING_ECO := $(ORFS_WORK)/results/asap7/dursley_aoa/eco
 ORFS_ECO   := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_ARGS))
 $(ECO_STAMP): | $(FINAL_STAMP)
 	rm -f $(STAMPS)/eco.*
-	$(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
-	  AOA_ODB=$(RESULTS)/6_final.odb AOA_OUT=$(RESULTS)/6_eco_timing.odb
+	round=1; start=$(RESULTS)/6_final.odb; \
+	while :; do \
+	  $(WITH_JEMALLOC) $(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$$round \
+	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) AOA_ODB=$$start AOA_OUT=$(RESULTS)/6_eco_timing_$$round.odb || exit 1; \
+	  start=$(RESULTS)/6_eco_timing_$$round.odb; \
+	  if grep -q "FLW-1058" $(LOGS)/eco_timing_$$round.log; then break; fi; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "ECO: $(ECO_ROUNDS) rounds, each changed cells"; break; fi; \
+	  round=$$((round + 1)); \
+	done; \
+	cp $$start $(RESULTS)/6_eco_timing.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco_names.tcl RUN_LOG_NAME_STEM=eco_names \
 	  AOA_ODB=$(RESULTS)/6_eco_timing.odb AOA_OUT=$(OUT)/final.odb
 	mkdir -p $(TIMING_ECO)
@@ -279,6 +303,16 @@ eco-names-selftest: $(ECO_STAMP)
 	grep -q "scan_out\[0\] -> scan_out_0_internal" $(OUT)/eco_names_spoiled.log
 	grep -q "FLW-0970.* 1 internal nets renamed" $(OUT)/eco_names_spoiled.log
 	@echo "The ECO renames the one net named after a port, as it must"
+
+# The held routing's last step must refuse a database in which one net has
+# no wire.
+eco-held-selftest: $(ECO_STAMP)
+	$(ORFS) run RUN_SCRIPT=flow/spoil_held.tcl RUN_LOG_NAME_STEM=spoil_held \
+	  AOA_ODB=$(OUT)/final.odb AOA_BAD_ODB=$(OUT)/spoiled_held.odb > $(OUT)/spoil_held.log 2>&1
+	! $(ORFS) run RUN_SCRIPT=flow/eco_held/finish.tcl RUN_LOG_NAME_STEM=eco_held_spoiled \
+	  AOA_ODB=$(OUT)/spoiled_held.odb AOA_OUT=$(OUT)/spoiled_held_out.odb > $(OUT)/eco_held_spoiled.log 2>&1
+	grep -q "FLW-1076.* 1 nets without wire" $(OUT)/eco_held_spoiled.log
+	@echo "The held routing refuses a net without wire, as it must"
 
 # The scan reordering's guard must stop a reordering that moves functional
 # loads (the chain end joined as in run m3).

@@ -30,9 +30,9 @@ $(ECO_START) $(ECO_SYNTH): | $(ECO_START_TARGET)
 # The kit's files are known once the kit update has run, so they count as
 # inputs only from the second build on.
 $(ECO_OUT)/final.odb: $(ECO_START) $(wildcard $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx/*) \
-  eco/kit_eco.tcl flow/eco_round.tcl flow/eco_extract.tcl | $(KIT_TARGET)
+  eco/kit_eco.tcl flow/eco_round.tcl flow/eco_extract.tcl $(wildcard flow/eco_held/*) | $(KIT_TARGET)
 	mkdir -p $(ECO_OUT)
-	$(ECO_ORFS) run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco \
+	$(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco \
 	  AOA_ODB=$(ECO_START) AOA_KIT=$(KIT) AOA_OUT=$@.partial AOA_ECO_STOP=$(ECO_STOP)
 	mv $@.partial $@
 

@@ -368,6 +368,22 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
     return
   }
 
+  # Held routing (the default; AOA_ECO_ROUTE = whole routes the whole block
+  # in detail instead): wired nets close to a changed cell are routed again
+  # too, and every other net is held as it is.
+  set held [expr {![env_var_equals AOA_ECO_ROUTE whole]}]
+  if {$held} {
+    set cells {}
+    foreach kind {added resized moved} {
+      foreach name [dict get $changes $kind] {
+        if {!($kind eq "resized" && [dict exists $same $name])} {
+          lappend cells $name
+        }
+      }
+    }
+    release_nets [lsort -unique $cells]
+  }
+
   # Global routing skips every net that has a wire, so it routes exactly the
   # nets above. Incremental mode does not serve here: started in a session
   # that read a routed database, it routed none of them on a test block.
@@ -375,6 +391,10 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
   if {$stop_after_global_route} {
     write_db $out
     utl::info FLW 1053 "ECO: stopped after global routing, written $out"
+    return
+  }
+  if {$held} {
+    route_held $out
     return
   }
 
@@ -429,4 +449,85 @@ proc aoa_eco::route_detail {} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_retry.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   }
   utl::error FLW 1057 "ECO: detailed routing failed after [expr {$attempt - 1}] attempts"
+}
+
+# Scratch files of the held routing, beside the stage's other objects
+proc aoa_eco::held_prefix {} {
+  return $::env(OBJECTS_DIR)/eco_held
+}
+
+proc aoa_eco::run_held {step args} {
+  if {[catch {exec {*}$args >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 1078 "Held routing: $step failed: $message"
+  }
+}
+
+# Wired nets whose wires on M1 or M2 (or V1, V2) come within 0.05 um of a
+# changed cell lose their wires, so that they are routed again
+# (flow/eco_held/release.py). On run m5's timing ECO that released 450 nets
+# beside 131 changed cells (first routing iteration 6.5 minutes on 8
+# threads); within 0.2 um and up to M3 it released 1,498 (16.5 minutes on 4
+# threads, and stopped).
+proc aoa_eco::release_nets {cells} {
+  set prefix [held_prefix]
+  set file [open $prefix.cells w]
+  puts -nonewline $file [join [concat $cells {{}}] \n]
+  close $file
+  write_db $prefix.placed.odb
+  set python [list $::env(OPENROAD_EXE) -python -no_splash -exit]
+  if {[catch {exec {*}$python flow/eco_held/release.py $prefix.placed.odb $prefix.cells 0.05 $prefix.released M1,M2 \
+        >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 1079 "Held routing: release of nets near changed cells failed: $message"
+  }
+  set block [ord::get_db_block]
+  set file [open $prefix.released]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  file delete $prefix.placed.odb
+  utl::info FLW 1080 "Held routing: [llength $names] nets near [llength $cells] changed cells released"
+}
+
+# Held routing: the globally routed database goes to a scratch session as
+# DEF with the guides of the nets to route (flow/eco_held/route.py), their
+# wires are spliced back (splice.py), and fill and supply connections follow
+# (finish.tcl). Each step fails the stage if it fails.
+proc aoa_eco::route_held {out} {
+  set prefix [held_prefix]
+  write_db $prefix.grt.odb
+  write_def $prefix.def
+  set file [open $prefix.guide w]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    incr count
+    puts $file "[$net getName]\n("
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $file ")"
+  }
+  close $file
+  utl::info FLW 1081 "Held routing: $count nets to route, guides in $prefix.guide"
+  set python [list $::env(OPENROAD_EXE) -python -no_splash -exit]
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set end_iteration [expr {[env_var_exists_and_non_empty AOA_ECO_END_ITERATION] ? $::env(AOA_ECO_END_ITERATION) : 30}]
+  run_held route.py {*}$python flow/eco_held/route.py $prefix.def $prefix.guide $prefix.routed.odb \
+    $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(NUM_CORES) $end_iteration {*}$lefs
+  run_held splice.py {*}$python flow/eco_held/splice.py $prefix.routed.odb $prefix.grt.odb $prefix.spliced.odb
+  run_held finish.tcl env AOA_ODB=$prefix.spliced.odb AOA_OUT=$out \
+    $::env(OPENROAD_EXE) -no_init -no_splash -exit flow/eco_held/finish.tcl
+  foreach suffix {grt.odb def routed.odb spliced.odb} {
+    file delete $prefix.$suffix
+  }
+  utl::info FLW 1055 "ECO: written $out"
 }

@@ -1,5 +1,7 @@
-# Copies the wires of the nets routed with the others held (route_held.py)
-# into the ECO's own database, whose other wires stay as they were. Usage:
+# Copies the wires of the nets routed with the others held (route.py) into
+# the ECO's own database, whose other wires stay as they were. A via that the
+# router made is copied into the database first. Fails on a net with two or
+# more pins that has no wire in either. Usage:
 #   openroad -python -no_splash -exit splice.py ROUTED.odb ECO.odb OUT.odb
 import sys
 
@@ -11,6 +13,25 @@ tdb = odb.dbDatabase.create(); odb.read_db(tdb, target_path)
 sblock = sdb.getChip().getBlock(); tblock = tdb.getChip().getBlock()
 ttech = tdb.getTech()
 D = odb.dbWireDecoder
+
+
+def block_via(svia):
+    via = tblock.findVia(svia.getName())
+    if via is not None:
+        return via
+    via = odb.dbVia_create(tblock, svia.getName())
+    if svia.hasParams():
+        rule = svia.getViaGenerateRule()
+        if rule is not None:
+            via.setViaGenerateRule(ttech.findViaGenerateRule(rule.getName()))
+        via.setViaParams(svia.getViaParams())
+    else:
+        for box in svia.getBoxes():
+            odb.dbBox_create(via, ttech.findLayer(box.getTechLayer().getName()),
+                             box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    return via
+
+
 copied = 0
 missing = []
 for tnet in tblock.getNets():
@@ -23,6 +44,16 @@ for tnet in tblock.getNets():
     if swire is None:
         missing.append(tnet.getName()); continue
     twire = odb.dbWire_create(tnet)
+    # The decoder's getRect takes references that the Python binding cannot
+    # fill, so the router's patch rectangles are read from the raw wire: a
+    # rectangle opcode (14) with its first offset, then three operands (11).
+    rects = []
+    for i in range(swire.length()):
+        if swire.getOpcode(i) & 0x1F == 14:
+            if [swire.getOpcode(i + k) & 0x1F for k in (1, 2, 3)] != [11, 11, 11]:
+                sys.exit(f"Held routing: unexpected rectangle encoding in {tnet.getName()}")
+            rects.append(tuple(swire.getData(i + k) for k in range(4)))
+    rects.reverse()
     dec = odb.dbWireDecoder(); dec.begin(swire)
     enc = odb.dbWireEncoder(); enc.begin(twire)
     ids = {}
@@ -49,10 +80,9 @@ for tnet in tblock.getNets():
         elif op == D.TECH_VIA:
             ids[dec.getJunctionId()] = enc.addTechVia(ttech.findVia(dec.getTechVia().getName()))
         elif op == D.VIA:
-            ids[dec.getJunctionId()] = enc.addVia(tblock.findVia(dec.getVia().getName()))
+            ids[dec.getJunctionId()] = enc.addVia(block_via(dec.getVia()))
         elif op == D.RECT:
-            r = dec.getRect()
-            enc.addRect(r[0], r[1], r[2], r[3])
+            enc.addRect(*rects.pop())
         elif op == D.ITERM:
             sit = dec.getITerm()
             tinst = tblock.findInst(sit.getInst().getName())
@@ -65,6 +95,10 @@ for tnet in tblock.getNets():
             raise RuntimeError(f"opcode {op}")
         op = dec.next()
     enc.end()
+    if rects:
+        sys.exit(f"Held routing: rectangles of {tnet.getName()} left over")
     copied += 1
-print(f"Splice: copied {copied} nets, missing {len(missing)}: {missing[:5]}")
+print(f"Held routing: {copied} nets spliced, {len(missing)} without wire", flush=True)
+if missing:
+    sys.exit(f"Held routing: no wire for {', '.join(missing[:10])}")
 odb.write_db(tdb, out_path)
