@@ -494,39 +494,56 @@ proc aoa_eco::release_nets {cells} {
 }
 
 # Held routing: the globally routed database goes to a scratch session as
-# DEF with the guides of the nets to route (flow/eco_held/route.py), their
-# wires are spliced back (splice.py), and fill and supply connections follow
-# (finish.tcl). Each step fails the stage if it fails.
+# DEF (flow/eco_held/route.py), which routes the nets without wires and holds
+# every other one; their wires are spliced back (splice.py), and fill and
+# supply connections follow (finish.tcl). Each step fails the stage if it
+# fails.
 proc aoa_eco::route_held {out} {
   set prefix [held_prefix]
-  write_db $prefix.grt.odb
-  write_def $prefix.def
-  set file [open $prefix.guide w]
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
-        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    incr count
-    puts $file "[$net getName]\n("
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-    }
-    puts $file ")"
-  }
-  close $file
-  utl::info FLW 1081 "Held routing: $count nets to route, guides in $prefix.guide"
   set python [list $::env(OPENROAD_EXE) -python -no_splash -exit]
   set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-  set end_iteration [expr {[env_var_exists_and_non_empty AOA_ECO_END_ITERATION] ? $::env(AOA_ECO_END_ITERATION) : 30}]
-  run_held route.py {*}$python flow/eco_held/route.py $prefix.def $prefix.guide $prefix.routed.odb \
-    $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(NUM_CORES) $end_iteration {*}$lefs
+  set end_iteration [expr {[env_var_exists_and_non_empty AOA_ECO_END_ITERATION] ? $::env(AOA_ECO_END_ITERATION) : 12}]
+  set block [ord::get_db_block]
+  # A violation that the router leaves against held wires releases those
+  # held nets, which are then routed globally and in detail with the others,
+  # once more at most. What is left after that stays in the database, named
+  # by FLW-1082, for sign-off's routing check to find.
+  for {set attempt 1} {1} {incr attempt} {
+    write_db $prefix.grt.odb
+    write_def $prefix.def
+    file delete $prefix.routed.odb.blockers
+    set failed [catch {exec {*}$python flow/eco_held/route.py $prefix.def $prefix.grt.odb $prefix.routed.odb \
+      $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(NUM_CORES) $end_iteration -1 \
+      $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER) {*}$lefs >@ stdout 2>@ stderr} message options]
+    if {!$failed} {
+      break
+    }
+    set code [lindex [dict get $options -errorcode] end]
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 3
+        || ![file exists $prefix.routed.odb.blockers]} {
+      utl::error FLW 1078 "Held routing: route.py failed: $message"
+    }
+    set file [open $prefix.routed.odb.blockers]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    if {$attempt >= 2 || [llength $names] == 0} {
+      utl::warn FLW 1082 "Held routing: violations left after $attempt passes, listed in\
+        $::env(REPORTS_DIR)/eco_route_drc.rpt; the database keeps them"
+      break
+    }
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    utl::info FLW 1083 "Held routing: [llength $names] held nets in the violations released, routing again"
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_held.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
   run_held splice.py {*}$python flow/eco_held/splice.py $prefix.routed.odb $prefix.grt.odb $prefix.spliced.odb
   run_held finish.tcl env AOA_ODB=$prefix.spliced.odb AOA_OUT=$out \
     $::env(OPENROAD_EXE) -no_init -no_splash -exit flow/eco_held/finish.tcl
-  foreach suffix {grt.odb def routed.odb spliced.odb} {
+  foreach suffix {grt.odb def routed.odb routed.odb.guide routed.odb.blockers spliced.odb} {
     file delete $prefix.$suffix
   }
   utl::info FLW 1055 "ECO: written $out"

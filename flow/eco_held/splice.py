@@ -1,7 +1,8 @@
-# Copies the wires of the nets routed with the others held (route.py) into
-# the ECO's own database, whose other wires stay as they were. A via that the
-# router made is copied into the database first. Fails on a net with two or
-# more pins that has no wire in either. Usage:
+# Copies the wires of the nets that route.py left ordinary (those it routed
+# and those it checked beside them) into the ECO's own database, whose held
+# wires stay as they were. A via that the router made is copied into the
+# database first. Fails on a net with two or more pins that has no wire.
+# Usage:
 #   openroad -python -no_splash -exit splice.py ROUTED.odb ECO.odb OUT.odb
 import sys
 
@@ -32,17 +33,26 @@ def block_via(svia):
     return via
 
 
+# Every net that the scratch session left ordinary (routed there, or
+# checked there beside the routed ones) takes its wiring from it; the held
+# ones keep their own.
 copied = 0
 missing = []
 for tnet in tblock.getNets():
-    if tnet.isSpecial() or tnet.getSigType() in ("POWER", "GROUND") or tnet.getWire() is not None:
-        continue
-    if len(tnet.getITerms()) + len(tnet.getBTerms()) < 2:
+    if tnet.isSpecial() or tnet.getSigType() in ("POWER", "GROUND"):
         continue
     snet = sblock.findNet(tnet.getName())
-    swire = snet.getWire() if snet else None
+    if snet is None:
+        sys.exit(f"Held routing: {tnet.getName()} is not in {scratch_path}")
+    if snet.isSpecial():
+        continue
+    swire = snet.getWire()
     if swire is None:
-        missing.append(tnet.getName()); continue
+        if len(tnet.getITerms()) + len(tnet.getBTerms()) >= 2:
+            missing.append(tnet.getName())
+        continue
+    if tnet.getWire() is not None:
+        odb.dbWire_destroy(tnet.getWire())
     twire = odb.dbWire_create(tnet)
     # The decoder's getRect takes references that the Python binding cannot
     # fill, so the router's patch rectangles are read from the raw wire: a
