@@ -117,9 +117,10 @@ $(GRT_STAMP): | $(CTS_STAMP)
 # region's working data when the region is done, but the C library's
 # allocator kept the freed memory of its threads' arenas. With jemalloc, which
 # gives freed pages back after two seconds, the resident size follows what is
-# in use: run m11 peaked at 37.2 GB in its first iteration (run m5: 47.8 GB)
-# and fell to 2.9 GB after it. The routing and ECO stages run with it; a
-# missing library stops them.
+# in use, and falls to a few GB between the router's batches of workers: run
+# m11 peaked at 42.6 GB (run m5: 47.8 GB) and held 2.9 GB after its first
+# iteration. The peak itself, one batch's working data on 8 threads, stays.
+# The routing and ECO stages run with it; a missing library stops them.
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 WITH_JEMALLOC = test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }; \
   LD_PRELOAD=$(JEMALLOC) MALLOC_CONF="background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0"

@@ -350,6 +350,32 @@ this folder.
      -
      - 46.9 GB (second attempt, first two iterations)
      - Run m5e: the timing ECO on run m5
+   * - m5e, held routing
+     - the same ECO database; ``flow/eco_held`` of ``bae8d8f``
+     - 701 nets routed with every other net held, spliced, fill, GDS; sign-off in full
+     - -17.8
+     - -0.072
+     - met
+     - 266 routing markers at held wire ends (patches not held)
+     -
+     -
+     -
+     -
+     - 23.2 GB (scratch session, 8 threads)
+     - Run m5e: the timing ECO on run m5
+   * - m11, routed
+     - run m9's global route (``e7750c2``) in a clone at ``3f8c68a``
+     - seven detailed routing iterations to no violation, fill, GDS
+     - -12.2 (ECO's first report)
+     - -0.100
+     - -25.6 (FF)
+     - 0 violations after the seventh detailed iteration
+     -
+     -
+     -
+     -
+     - 42.6 GB (8 threads, jemalloc)
+     - Run m11: run m9 routed in detail, and its ECO
    * - k1
      - kit-update ECO of ``9517d29`` on run m5's routed database
      - repairs and global routing of the changed nets

@@ -1,0 +1,130 @@
+=============================================
+Run m11: run m9 routed in detail, and its ECO
+=============================================
+
+Run m11 takes run m9's global routing (macro clock taps, commit
+``e7750c2``) through detailed routing, the final stage and the final
+stage's ECO rounds, in a clone on 8 threads. The clone was moved to commit
+``3f8c68a``, whose stage inputs up to global routing differ from
+``e7750c2``'s only in a comment of ``flow/cts_post.tcl``, and its stamps
+were renamed to match, so run m9's database was not built again. For the
+final stage's ECO the clone took the ECO scripts of the working tree that
+became commits ``bae8d8f`` and ``66d840f`` (held routing) and the Makefile
+of ``bae8d8f`` (jemalloc, repeated rounds). Other runs (run m5e's held
+routing, the kit-update ECO k3, sign-off runs) shared the machine throughout,
+so the times below are longer than the run alone would take.
+
+Detailed routing
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations, run m11
+     - 44,540
+     - 5,204
+     - 3,109
+     - 58
+     - 19
+     - 19
+     - 0
+   * - Violations, run m5
+     - 44,367
+     - 5,432
+     - 3,473
+     - 75
+     - 12
+     - 12
+     - 0
+
+Detailed routing took 3 h 10 min (run m5: 3 h 11 min) and peaked at
+42.6 GB with jemalloc (run m5: 47.8 GB, 24 GB of it in swap). Between the
+router's batches of workers the resident size fell to 3 to 7 GB; after the
+first iteration it held 2.9 GB.
+
+Timing of the routed database
+=============================
+
+The first ECO round's opening report (extracted parasitics, SS and FF, both
+modes):
+
+.. code-block:: text
+
+   ECO slack, start, func SS: setup -12.2 ps (30 ends, -100 ps), hold 3.0 ps (0 ends, 0 ps)
+   ECO slack, start, func FF: setup 220.9 ps (0 ends, 0 ps), hold -25.6 ps (17 ends, -227 ps)
+   ECO slack, start, shift SS: ... hold 3.0 ps (0 ends, 0 ps), removal -54.1 ps (4 ends, -130 ps)
+   ECO slack, start, shift FF: ... hold -25.6 ps (15 ends, -207 ps), removal -35.3 ps (4 ends, -99 ps)
+   ECO electrical, start: 258 pins over their slew limit, 0 over their capacitance limit
+
+Sign-off before the ECO
+=======================
+
+``signoff run`` (1.6d) on the final stage's database before the ECO, with
+the port-name repair of the ECO stage applied (``flow/eco_names.tcl``), in a
+scratch configuration that differs from ``signoff/dursley_aoa.toml`` only in
+the database and GDS it names. Its figures agree with the ECO's own first
+report above within 4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run m5 (routed, before its ECO)
+     - Run m11 (routed, before its ECO)
+   * - ``clocks``
+     - fail: clock-pin slew 85.8 ps at TT (44 pins over 60 ps), port
+       registers up to 55.4 ps from their mean on ``clk`` (4 over 50 ps)
+     - pass, 16 of 16 items
+   * - ``slack``
+     - setup -11.4 ps at SS (14 endpoints), removal -63.8 ps in ``shift``
+     - setup -12.2 ps at SS (30 endpoints, ``u_ingress.word_entry[7]`` to
+       ``u_ingress.write_tag[10]``), hold -22.1 ps at FF (13 endpoints,
+       dictionary SRAM address pins), removal -53.0 ps in ``shift`` at SS
+   * - ``electrical``
+     - 465 slew misses at SS, 2 at TT and FF
+     - 258 at SS, 2 at TT, 1 at FF (worst 402 ps, among them the input of
+       ``clock_macro_buffer_12``)
+   * - ``rtl``
+     - 1,033 registers (run m5's synthesis)
+     - the 84 constant correlator bits of the pending row
+   * - ``lvs``, ``equiv``, ``gatesim``, ``power``, ``ir``, ``grid``,
+       ``macros``, ``crossings``, ``sdc``, ``mutants`` and the others run
+     - pass
+     - pass
+   * - ``routing``, ``drc``
+     - pass
+     - still running when this record was written
+
+The project's clock-pin report (``make clock-pins`` with sign-off's SS
+parasitics) on the same database: worst clock-pin slew 45.1 ps at SS
+(``u_squint.g_problem[0].mag_r[75]``), none of 24,437 pins over 60 ps; the
+190 port registers on ``clk`` within 15.2 ps of their mean (487.1 ps), the
+575 on ``ring_clk`` within 11.4 ps of theirs (215.1 ps). On run m5 the same
+report read 93.2 ps and 55.3 ps. The clock gate split at macros (run m8)
+and the macro clock taps (run m9) therefore hold after routing, and both
+clock rows of ``signoff/pending`` are removed.
+
+The final stage's ECO
+=====================
+
+The first round repaired setup with a 10 ps margin, then slew, hold and
+removal, and changed 171 cells (0.12% of 147,671):
+
+.. code-block:: text
+
+   ECO slack, hold, func SS: setup 10.2 ps (0 ends, 0 ps), hold 12.9 ps (0 ends, 0 ps)
+   ECO slack, placed, shift SS: ... hold 12.9 ps (0 ends, 0 ps), removal 35.1 ps (0 ends, 0 ps)
+   ECO slack, placed, shift FF: ... hold 5.3 ps (0 ends, 0 ps), removal 6.7 ps (0 ends, 0 ps)
+   ECO electrical, repair_design again: 17 pins over their slew limit
+
+Its held routing released 454 nets within 0.05 um of the 171 changed cells
+and routed 812 nets with every other net held (first iterations: 1,496, 131,
+72 violations). The round was still running when this record was written.

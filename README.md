@@ -11,14 +11,16 @@ AXI4-Stream, with the per-beam powers. Tables and controls are loaded over a
 register ring on its own clock. The block is built on ASAP7 for 1.0 GHz, with
 18 SRAM macros, and is closed flat as one level, `dursley_aoa`.
 
-![Routed layout of run m5](runs/m5_layout.png)
+![Routed layout of run m11](runs/m11_layout.png)
 
-The picture shows run m5's final database by unit: macros dark grey along the
+The picture shows run m11's routed database before its ECO (`make picture`)
+by unit: macros dark grey along the
 south edge (the measurement buffer, purple channels) and the north edge (the
 dictionaries, teal), the lower solver west (Gram-Schmidt red, correlator
 green), the upper solver east (Gram-Schmidt orange, correlator yellow-green),
-the squint stage magenta, the ingress blue, the report unit yellow, and
-buffers light grey.
+the squint stage magenta, the ingress blue, the report unit yellow, the
+register ring's node navy, the FIFOs mint, the registers cyan, and buffers
+and other cells light grey.
 
 The design is described in the [Dursley-AOA specification](doc/specification.rst),
 the ports, registers and procedures in the [Dursley-AOA interface](doc/interface.rst),
@@ -40,12 +42,13 @@ them. Those rows were removed; every remaining miss stands in
 `signoff/pending`. Setup at SS reads -11.4 ps (run m4: -308 ps), hold is met
 at every corner, and routing, DRC and LVS are clean.
 
-Since run m5 (all taken to global route, none routed in detail):
+Since run m5:
 
 - Synthesis keeps register names and the correlators' selects are copied in
   the RTL (run m6). Sign-off's `rtl` check on run m7's netlist at global
   route leaves only the 84 constant correlator bits (the row is marked as a
-  check limitation, with `make lane-proof` standing in), and `equiv` passes.
+  check limitation, with `make lane-proof` standing in), and `equiv` passes;
+  run m9's netlist at global route gives the same 84 with signoff 1.6d.
 - Clock slew and port skew traced on run m5: leaf nets run across a macro
   pair, and macro feeds loading balancing-chain buffers. Clock gate groups
   are now split at macros, the feeds stay off the chains (run m8), and each
@@ -53,17 +56,31 @@ Since run m5 (all taken to global route, none routed in detail):
   skew of 47 ps (run m7: 79 ps), a worst estimated clock-pin slew of 42 ps
   with none over 60 ps, and 1,099 hold buffers at the 1,842 macro inputs
   (run m5: 2,224). Setup is 12 ps short there on one Gram-Schmidt path.
-- The timing ECO ran on run m5's routed database (run m5e): setup +0.3 ps,
-  removal +31.7 ps and 11 slew misses (465 before) ahead of its detailed
-  routing. That routing stopped three times on pins without access points
-  (DRT-1231) on nets the ECO had not changed, each stop restarting the
-  router from its first iteration, and the round gave up after 4 h 15 min
-  with no database. One pass costs as much as the block's own detailed
-  routing, so the final stage as it stands fails on this block, and `make
-  signoff` from a clean checkout does not fit a working day.
+- Run m11 routes run m9 in detail (the flow of commit `3f8c68a`, whose stages
+  up to global routing are those of `e7750c2`): seven iterations to no
+  violation (44,540, 5,204, 3,109, 58, 19, 19, 0) in 3 h 10 min on 8
+  threads, with other runs beside it. Before its ECO, sign-off passes `clocks` (16 of 16), `lvs` and the other checks that ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11); routing and DRC were still running at this commit. The final stage's ECO rounds were running on it at this commit.
+- Detailed routing and the ECO stages now run with jemalloc (commit
+  `bae8d8f`): the C library's allocator had kept the memory that the router
+  frees after each batch of workers. Run m11 peaked at 42.6 GB (run m5:
+  47.8 GB) and fell to a few GB between batches, so other runs could share
+  the machine; the peak is still above the 36 GB aimed at.
+- The ECO rounds of the final stage now route with every unchanged net held
+  (`flow/eco_held/`, commits `bae8d8f` and `66d840f`): the changed nets and
+  the nets whose M1/M2 wires come within 0.05 um of a changed cell are
+  routed in a scratch session read from DEF, their wires spliced back, and
+  the rounds repeat (at most three) until one changes no cell, with a 10 ps
+  setup margin. On run m5's timing ECO (run m5e) the first version routed
+  701 nets to no reported violation in 22 minutes where whole-block routing
+  had given up after 4 h 15 min, and sign-off found LVS clean but 266
+  routing markers at held wire ends: the held wiring lacked the router's
+  patch rectangles. With them held, the router left 7 violations against
+  three held nets, which a second pass now releases (not yet run).
 - The kit-update ECO ran on run m5 up to global route (run k1): 377 banned
   SLVT flops swapped for their LVT twins, 0.42% of cells changed beyond
   them, the ECO checks pass, and setup stays 24.8 ps short at SS.
+  Run k3, the same ECO on run m5 with held routing, was running at this
+  commit.
 
 The RTL was frozen at commit `1fd1ab6`, with the outline of its synthesis:
 332.59 x 220.32 um die (1.510:1), sized for 52% utilization from 19,390.5 um2
@@ -74,6 +91,10 @@ now sizes it from the frozen cell area.
 
 Closed:
 
+- Clock slew and port-register skew: sign-off's `clocks` passes all 16
+  items on run m11's routed database (worst clock-pin slew 45.1 ps at SS,
+  port registers within 15.2 ps of their mean), after the clock gate split
+  at macros (run m8) and the macro clock taps (run m9).
 - The whole RTL at full size (6 lanes, both solvers, 18 macros), pipelined for
   1.0 GHz, and the self-checking bench of ten runs, which passes on the RTL,
   on the synthesized netlist and on run m4's final netlist after the ECO, from
@@ -125,44 +146,34 @@ Closed:
   [integration notes](doc/integration.rst).
 
 Open (each sign-off miss with its row in `signoff/pending`; sign-off figures
-of run m5):
+of run m11's routed database before its ECO, unless another run is named):
 
-- Setup at SS: -11.4 ps, 14 endpoints, on the ingress's read-modify-write
-  path. Removal of `rst_n` in `shift`: -64 ps at SS. Electrical: 465 pins
-  over the 320 ps slew limit at SS. The timing ECO (run m5e) repairs all
-  three before its routing; its routed result is not signed off.
-- Clocks: clock-pin slew at TT up to 85.8 ps (44 pins over 60 ps) and four
-  port registers up to 55.4 ps from the mean (50 allowed). Both causes are
-  fixed in the flow and read within the limits at global route (runs m8 and
-  m9, placement estimates); not yet routed.
+- Setup at SS: -12.2 ps, 30 endpoints, in the ingress. Hold at FF: -22.1 ps,
+  13 endpoints at the dictionary SRAMs' address pins. Removal of `rst_n` in
+  `shift`: -53.0 ps at SS. Electrical: 258 pins over the 320 ps slew limit
+  at SS. The final stage's ECO repairs these on extracted parasitics (run
+  m11's first round: setup +10.2 ps, hold +5.3 ps at FF, removal +6.7 ps,
+  17 slew misses, ahead of its routing); its routed result had not been signed off at this commit.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
-  proves them constant). Not yet on a routed run.
-- The timing ECO of the final stage failed on run m5 (run m5e): its
-  detailed routing takes the whole block through every iteration and
-  restarts on each pin-access stop (DRT-1231), and after three stops it
-  gives up. Routing only the changed nets with every other net held as
-  special wiring (`flow/eco_held/`, a trial outside the flow) took their
-  violations from 585 to 11 in 13 minutes and 29.6 GB, then the router
-  crashed while writing its access points back; that is the next step.
-- Detailed routing needs about 47 GB on this block (48.9 GB for the process
-  in run m5, 46.9 GB in the ECO's): the installed router keeps each worker's
-  rule-check data until its batch of 1,024 workers ends, and no setting
-  changes that, so it runs with swap.
-- The kit-update ECO has run only to global route (run k1, setup 24.8 ps
-  short). The ECO database has not been routed or signed off and its views
-  are not built. Release 1.0 has not been made.
+  proves them constant), on run m11's routed netlist as well.
+- Held ECO routing: its second pass (release of held nets left in
+  violations) is new; run m5e's held result with the router's patches held
+  has not been signed off.
+- Detailed routing peaks at 42.6 GB on 8 threads with jemalloc (run m11),
+  above the 36 GB aimed at.
+- The kit-update ECO: run k1 reached global route only (setup 24.8 ps short); run k3, routed with held routing, was running at this commit, so no ECO database has been signed off and its views are not built. Release 1.0 has not been made.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 ns, 3% uncertainty, 5% derates | routed: WNS -11.4 ps, TNS -0.054 ns (14 endpoints); global route after its repair: -4.7 ps; after the tree: -4.7 ps (run m4 routed: -308 ps) | m5, `157b432` |
-| hold | 8 ps uncertainty, at every corner | routed: met at SS, TT and FF in both modes; removal of `rst_n` in `shift` -64 ps at SS | m5, `157b432` |
+| core clock, setup at SS | 1.0 ns, 3% uncertainty, 5% derates | routed, before the ECO: WNS -12.2 ps, TNS -0.100 ns (30 endpoints); the ECO's first round +10.2 ps ahead of its routing (run m5 routed: -11.4 ps; run m4: -308 ps) | m11, `3f8c68a` (flow to global route of `e7750c2`) |
+| hold | 8 ps uncertainty, at every corner | routed, before the ECO: -22.1 ps at FF (13 endpoints); removal of `rst_n` in `shift` -53.0 ps at SS; the ECO's first round: hold +5.3 ps at FF, removal +6.7 ps, ahead of its routing | m11, `3f8c68a` |
 | ring clock | 8.0 ns, asynchronous to the core clock | crossings bounded to 1.0 ns by `set_max_delay`; `constrained` and `sdc` pass on the routed database | m5, `157b432` |
-| port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns | in the SDC; `sdc` passes; port-register skew on `clk` 55.4 ps at SS, 4 registers over 50 ps | m5, `157b432` |
+| port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns | in the SDC; `sdc` passes; port registers within 15.2 ps of their mean on `clk` and 11.4 ps on `ring_clk` at SS (`clocks` passes; run m5: 55.4 ps) | m11, `3f8c68a` |
 | modes | functional, and scan shift at 100 MHz | `func` and `shift` timed at SS, TT and FF; scan shift simulated through all 16 chains | m5, `157b432` |
-| clock slew | 60 ps at TT | 85.8 ps worst, 44 pins over (run m4: 227 ps, 249 pins) | m5, `157b432` |
+| clock slew | 60 ps at TT | `clocks` passes at every corner; 45.1 ps worst at SS, none over 60 ps (run m5: 85.8 ps at TT, 44 pins over; run m4: 227 ps) | m11, `3f8c68a` |
 | outline | 1.5:1, 52% utilization at the floorplan; die 73,200 to 73,350 um2 | 332.59 x 220.32 um die (73,275 um2), 1.510:1, 51.12% | m5, `157b432` |
 | pins | estimate stream west, reports east, ring north | floorplan check passes on the final database | m5, `157b432` |
 | routing layers | signals M1 to M7, one M7 track in three reserved, M8 and M9 power | signals on M2 to M7; 1,733 of 5,197 M7 tracks reserved; routing, DRC and LVS clean | m5, `157b432` |
