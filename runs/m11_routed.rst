@@ -101,7 +101,12 @@ report above within 4 ps.
      - pass
    * - ``routing``, ``drc``
      - pass
-     - still running when this record was written
+     - pass (routing 6 of 6; DRC 3 of 3 in 157 of 782 windows)
+
+The run ended SIGNOFF FAIL on ``rtl``, ``slack`` and ``electrical`` as
+above, and on ``record``, since ``runs/signoff.csv`` has no row for the
+scratch configuration (it was not run with ``--record``). Its figures: power
+105.84 mW, cell area 23,472 um2, wire length 1.018 m.
 
 The project's clock-pin report (``make clock-pins`` with sign-off's SS
 parasitics) on the same database: worst clock-pin slew 45.1 ps at SS
@@ -126,5 +131,19 @@ removal, and changed 171 cells (0.12% of 147,671):
    ECO electrical, repair_design again: 17 pins over their slew limit
 
 Its held routing released 454 nets within 0.05 um of the 171 changed cells
-and routed 812 nets with every other net held (first iterations: 1,496, 131,
-72 violations). The round was still running when this record was written.
+and routed 812 nets with every other net held, in one pass to no violation
+(1,496, 131, 72, ... 0), 35 minutes in the scratch session beside other
+runs; the splice copied the 812 nets and the fill step found every net
+wired. The round's report on the routed result, extracted again:
+
+.. code-block:: text
+
+   ECO slack, routed, func SS: setup 8.5 ps (0 ends, 0 ps), hold 12.7 ps (0 ends, 0 ps)
+   ECO slack, routed, func FF: setup 220.7 ps (0 ends, 0 ps), hold 2.9 ps (0 ends, 0 ps)
+   ECO slack, routed, shift SS: ... hold 12.7 ps (0 ends, 0 ps), removal 16.8 ps (0 ends, 0 ps)
+   ECO slack, routed, shift FF: ... hold 2.9 ps (0 ends, 0 ps), removal -0.9 ps (2 ends, -2 ps)
+   ECO electrical, routed: 33 pins over their slew limit, 0 over their capacitance limit
+
+The 10 ps setup margin left 8.5 ps after routing. A second round followed,
+for the removal at FF and the slew misses; it was running when this record
+was written.

@@ -59,7 +59,7 @@ Since run m5:
 - Run m11 routes run m9 in detail (the flow of commit `3f8c68a`, whose stages
   up to global routing are those of `e7750c2`): seven iterations to no
   violation (44,540, 5,204, 3,109, 58, 19, 19, 0) in 3 h 10 min on 8
-  threads, with other runs beside it. Before its ECO, sign-off passes `clocks` (16 of 16), `lvs` and the other checks that ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11); routing and DRC were still running at this commit. The final stage's ECO rounds were running on it at this commit.
+  threads, with other runs beside it. Before its ECO, sign-off passes `clocks` (16 of 16), `routing`, `drc`, `lvs` and the other checks that ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11). The final stage's ECO rounds were running on it at this commit.
 - Detailed routing and the ECO stages now run with jemalloc (commit
   `bae8d8f`): the C library's allocator had kept the memory that the router
   frees after each batch of workers. Run m11 peaked at 42.6 GB (run m5:
