@@ -144,6 +144,44 @@ wired. The round's report on the routed result, extracted again:
    ECO slack, routed, shift FF: ... hold 2.9 ps (0 ends, 0 ps), removal -0.9 ps (2 ends, -2 ps)
    ECO electrical, routed: 33 pins over their slew limit, 0 over their capacitance limit
 
-The 10 ps setup margin left 8.5 ps after routing. A second round followed,
-for the removal at FF and the slew misses; it was running when this record
-was written.
+The 10 ps setup margin left 8.5 ps after routing. Two more rounds followed
+(the final stage allows three), each changing cells, so the stage ended
+after the third ("ECO: 3 rounds, each changed cells") and wrote its database
+and GDS at 20:03, 1 h 25 min after the final stage began:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells changed
+     - Nets routed (released)
+     - Held routing
+     - After routing: setup SS, hold FF, removal FF (ps)
+     - Slew misses after routing
+   * - 1
+     - 171
+     - 812 (454)
+     - 35 min, one pass
+     - +8.5, +2.9, -0.9
+     - 33
+   * - 2
+     - 19
+     - 97 (55)
+     - one pass
+     - +8.5, +4.3, +7.5
+     - 18
+   * - 3
+     - 4
+     - 17 (7)
+     - 103 s, one pass
+     - +8.5, +4.3, +7.5
+     - 19
+
+The slew misses that stay are led by the inputs of ``clock_macro_buffer_12``
+(402 ps at SS) and ``clock_macro_buffer_13`` (346 ps), two of the macro clock
+buffers, whose input nets are clock nets that the electrical repair leaves
+alone; the rest are gate inputs at 320 to 339 ps. Their cause has not been
+traced.
+
+Sign-off of the final database (``make signoff-frozen``) was running when
+this record was written.

@@ -59,7 +59,7 @@ Since run m5:
 - Run m11 routes run m9 in detail (the flow of commit `3f8c68a`, whose stages
   up to global routing are those of `e7750c2`): seven iterations to no
   violation (44,540, 5,204, 3,109, 58, 19, 19, 0) in 3 h 10 min on 8
-  threads, with other runs beside it. Before its ECO, sign-off passes `clocks` (16 of 16), `routing`, `drc`, `lvs` and the other checks that ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11). The final stage's ECO rounds were running on it at this commit.
+  threads, with other runs beside it. Before its ECO, sign-off passes `clocks` (16 of 16), `routing`, `drc`, `lvs` and the other checks that ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11). The final stage's three ECO rounds then changed 171, 19 and 4 cells and routed each round's nets with all others held, each in one pass to no router violation; by their own report the routed result meets setup (+8.5 ps at SS), hold (+4.3 ps at FF) and removal (+7.5 ps) in both modes, with 19 slew misses left (the worst on the inputs of two macro clock buffers, 402 ps). Its sign-off was running at this commit.
 - Detailed routing and the ECO stages now run with jemalloc (commit
   `bae8d8f`): the C library's allocator had kept the memory that the router
   frees after each batch of workers. Run m11 peaked at 42.6 GB (run m5:
@@ -151,9 +151,11 @@ of run m11's routed database before its ECO, unless another run is named):
 - Setup at SS: -12.2 ps, 30 endpoints, in the ingress. Hold at FF: -22.1 ps,
   13 endpoints at the dictionary SRAMs' address pins. Removal of `rst_n` in
   `shift`: -53.0 ps at SS. Electrical: 258 pins over the 320 ps slew limit
-  at SS. The final stage's ECO repairs these on extracted parasitics (run
-  m11's first round: setup +10.2 ps, hold +5.3 ps at FF, removal +6.7 ps,
-  17 slew misses, ahead of its routing); its routed result had not been signed off at this commit.
+  at SS. The final stage's ECO repairs these on extracted parasitics; after
+  its three rounds its own report reads setup +8.5 ps, hold +4.3 ps at FF,
+  removal +7.5 ps and 19 slew misses (the worst, 402 ps, on the input net
+  of `clock_macro_buffer_12`, a clock net; not yet traced). Its sign-off
+  was running at this commit.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
   proves them constant), on run m11's routed netlist as well.
