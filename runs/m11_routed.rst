@@ -183,5 +183,23 @@ buffers, whose input nets are clock nets that the electrical repair leaves
 alone; the rest are gate inputs at 320 to 339 ps. Their cause has not been
 traced.
 
-Sign-off of the final database (``make signoff-frozen``) was running when
-this record was written.
+Sign-off of the final database
+==============================
+
+``make signoff-frozen`` in the run's clone: ``signoff run --record`` on the
+final database beside the project's own checks. The clone's
+``signoff/pending`` was still that of commit ``3f8c68a`` (run m5's rows).
+Results known when this record was written:
+
+* ``slack``: 45 of 47 items pass; the two that fail say that the pending
+  rows for setup and removal have nothing under them. Setup, hold and
+  removal therefore pass at SS, TT and FF in both modes, and those rows
+  (and the hold row added from the sign-off before the ECO) are removed.
+* ``electrical``: the 19 slew misses at SS, 2 at TT and 1 at FF above.
+* ``lvs``, ``equiv``, ``crossings``, ``grid``, ``parasitics``, ``corners``,
+  ``design``, ``bench``, ``coverage``, ``size``, ``placement``,
+  ``structure``: pass.
+* Own checks: ``check-final`` (SLVT 8,072 of 147,830 logic and clock
+  cells, 5.5%), ``check-floorplan-final`` and ``four-state`` pass;
+  ``scan-shift`` was still simulating.
+* ``routing``, ``drc``, ``clocks``, ``rtl`` and the rest were still running.

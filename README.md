@@ -59,7 +59,7 @@ Since run m5:
 - Run m11 routes run m9 in detail (the flow of commit `3f8c68a`, whose stages
   up to global routing are those of `e7750c2`): seven iterations to no
   violation (44,540, 5,204, 3,109, 58, 19, 19, 0) in 3 h 10 min on 8
-  threads, with other runs beside it. Before its ECO, sign-off passes `clocks` (16 of 16), `routing`, `drc`, `lvs` and the other checks that ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11). The final stage's three ECO rounds then changed 171, 19 and 4 cells and routed each round's nets with all others held, each in one pass to no router violation; by their own report the routed result meets setup (+8.5 ps at SS), hold (+4.3 ps at FF) and removal (+7.5 ps) in both modes, with 19 slew misses left (the worst on the inputs of two macro clock buffers, 402 ps). Its sign-off was running at this commit.
+  threads, with other runs beside it. Before its ECO, sign-off passes `clocks` (16 of 16), `routing`, `drc`, `lvs` and the other checks that ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11). The final stage's three ECO rounds then changed 171, 19 and 4 cells and routed each round's nets with all others held, each in one pass to no router violation; by their own report the routed result meets setup (+8.5 ps at SS), hold (+4.3 ps at FF) and removal (+7.5 ps) in both modes, with 19 slew misses left (the worst on the inputs of two macro clock buffers, 402 ps). Sign-off of that final database (`make signoff-frozen` in the run's clone) passes `slack` at SS, TT and FF in both modes apart from the three pending rows that no longer had a miss under them (setup, hold, removal; removed) and fails `electrical` on the same 19 pins; its other checks were still running at this commit.
 - Detailed routing and the ECO stages now run with jemalloc (commit
   `bae8d8f`): the C library's allocator had kept the memory that the router
   frees after each batch of workers. Run m11 peaked at 42.6 GB (run m5:
@@ -148,14 +148,12 @@ Closed:
 Open (each sign-off miss with its row in `signoff/pending`; sign-off figures
 of run m11's routed database before its ECO, unless another run is named):
 
-- Setup at SS: -12.2 ps, 30 endpoints, in the ingress. Hold at FF: -22.1 ps,
-  13 endpoints at the dictionary SRAMs' address pins. Removal of `rst_n` in
-  `shift`: -53.0 ps at SS. Electrical: 258 pins over the 320 ps slew limit
-  at SS. The final stage's ECO repairs these on extracted parasitics; after
-  its three rounds its own report reads setup +8.5 ps, hold +4.3 ps at FF,
-  removal +7.5 ps and 19 slew misses (the worst, 402 ps, on the input net
-  of `clock_macro_buffer_12`, a clock net; not yet traced). Its sign-off
-  was running at this commit.
+- Electrical: 19 pins over the 320 ps slew limit at SS, 2 at TT, 1 at FF
+  on run m11's final database, led by the input nets of
+  `clock_macro_buffer_12` (402 ps at SS) and `clock_macro_buffer_13`, clock
+  nets that the ECO's electrical repair does not touch; not yet traced.
+  Setup, hold and removal pass after the ECO (run m11: +8.5 ps, +4.3 ps,
+  +7.5 ps by the ECO's own report), so their rows left `signoff/pending`.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
   proves them constant), on run m11's routed netlist as well.
@@ -170,8 +168,8 @@ of run m11's routed database before its ECO, unless another run is named):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 ns, 3% uncertainty, 5% derates | routed, before the ECO: WNS -12.2 ps, TNS -0.100 ns (30 endpoints); the ECO's first round +10.2 ps ahead of its routing (run m5 routed: -11.4 ps; run m4: -308 ps) | m11, `3f8c68a` (flow to global route of `e7750c2`) |
-| hold | 8 ps uncertainty, at every corner | routed, before the ECO: -22.1 ps at FF (13 endpoints); removal of `rst_n` in `shift` -53.0 ps at SS; the ECO's first round: hold +5.3 ps at FF, removal +6.7 ps, ahead of its routing | m11, `3f8c68a` |
+| core clock, setup at SS | 1.0 ns, 3% uncertainty, 5% derates | final database: `slack` passes; +8.5 ps by the ECO's own report (routed before the ECO: -12.2 ps, 30 endpoints; run m5: -11.4 ps; run m4: -308 ps) | m11, `3f8c68a` (flow to global route of `e7750c2`) with the ECO stage of `66d840f` |
+| hold | 8 ps uncertainty, at every corner | final database: hold and removal pass at SS, TT and FF in both modes; +4.3 ps hold at FF and +7.5 ps removal by the ECO's own report (before the ECO: -22.1 ps and -53.0 ps) | m11, `3f8c68a` with the ECO stage of `66d840f` |
 | ring clock | 8.0 ns, asynchronous to the core clock | crossings bounded to 1.0 ns by `set_max_delay`; `constrained` and `sdc` pass on the routed database | m5, `157b432` |
 | port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns | in the SDC; `sdc` passes; port registers within 15.2 ps of their mean on `clk` and 11.4 ps on `ring_clk` at SS (`clocks` passes; run m5: 55.4 ps) | m11, `3f8c68a` |
 | modes | functional, and scan shift at 100 MHz | `func` and `shift` timed at SS, TT and FF; scan shift simulated through all 16 chains | m5, `157b432` |
@@ -191,16 +189,17 @@ of run m11's routed database before its ECO, unless another run is named):
 
 The project needs these tools, as installed on the build machine:
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
-Icarus Verilog, Python 3 with NumPy, and the `signoff` command, which is the
+Icarus Verilog, Python 3 with NumPy, jemalloc (Debian package `libjemalloc2`,
+for detailed routing and the ECO stages), and the `signoff` command, which is the
 project's sign-off: only its `SIGNOFF PASS` verdict signs the design off.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check, and that check's own test on a spoiled database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/`; `make final` ends with the scripted ECO on the routed database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/`; `make final` ends with the scripted ECO on the routed database: rounds of repair on extracted parasitics, each routing its changed nets with every other net held (`flow/eco_held/`), until one changes no cell or three have run |
 | `make signoff` | the release's sign-off: `make signoff-frozen` (the flow to GDS with its ECO stage, then `signoff run --record` in full beside the project's own checks of the final database), `make signoff-eco` (the kit-update ECO, `signoff run` on its configuration and its own targets), the views of both databases and the pin-order check |
 | `make scan-shift`, `make four-state`, `make check-final`, `make check-floorplan-final` | the project's own checks of the final database, each also run by `make signoff` |
-| `make scan-shift-selftest`, `make four-state-selftest`, `make check-final-selftest`, `make scan-restitch-selftest`, `make port-buffers-selftest`, `make eco-names-selftest` | each own check, or guard, on a spoiled input, where it must fail or act |
+| `make scan-shift-selftest`, `make four-state-selftest`, `make check-final-selftest`, `make scan-restitch-selftest`, `make port-buffers-selftest`, `make eco-names-selftest`, `make eco-held-selftest` | each own check, or guard, on a spoiled input, where it must fail or act |
 | `make macro-clock` | each macro's clock arrival against its channel registers, and the hold buffers at its pins (a report) |
 | `make clock-pins` | the worst register clock-pin slew and the port registers' clock arrivals around their mean, on placement estimates or on a given SPEF (a report) |
 | `make kit-update`, `make kit-check`, `make kit-check-selftest` | the late kit update's run-time copy under `build/kit/`, its comparison with the installed kit, and that comparison on a spoiled copy |
