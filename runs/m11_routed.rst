@@ -180,8 +180,14 @@ and GDS at 20:03, 1 h 25 min after the final stage began:
 The slew misses that stay are led by the inputs of ``clock_macro_buffer_12``
 (402 ps at SS) and ``clock_macro_buffer_13`` (346 ps), two of the macro clock
 buffers, whose input nets are clock nets that the electrical repair leaves
-alone; the rest are gate inputs at 320 to 339 ps. Their cause has not been
-traced.
+alone; the rest are gate inputs at 320 to 339 ps. Each of the two is a
+two-pin net of about 250 um (``clock_macro_trim_net_131`` and ``_104``):
+the feed's first trim, the BUFx4 tap that run m9 places beside the tree
+driver, stands near the die's middle (158, 90 and 158, 121 um), and the
+macro buffer at the north edge (279 and 312, 218 um), before
+``u_solver_hi.u_dictionary.g_macro[3]`` and
+``u_solver_hi.u_gram_schmidt.u_basis``. Long feeds need repeaters or a
+stronger tap; the flow does not yet provide either.
 
 Sign-off of the final database
 ==============================

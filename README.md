@@ -151,7 +151,10 @@ of run m11's routed database before its ECO, unless another run is named):
 - Electrical: 19 pins over the 320 ps slew limit at SS, 2 at TT, 1 at FF
   on run m11's final database, led by the input nets of
   `clock_macro_buffer_12` (402 ps at SS) and `clock_macro_buffer_13`, clock
-  nets that the ECO's electrical repair does not touch; not yet traced.
+  nets that the ECO's electrical repair does not touch: each is a 250 um
+  wire from its feed's first trim, the BUFx4 tap that run m9 puts beside
+  the tree driver near the die's middle, to a macro buffer at the north
+  edge. Such feeds need repeaters or a stronger tap (not yet done).
   Setup, hold and removal pass after the ECO (run m11: +8.5 ps, +4.3 ps,
   +7.5 ps by the ECO's own report), so their rows left `signoff/pending`.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
