@@ -205,7 +205,20 @@ Results known when this record was written:
 * ``lvs``, ``equiv``, ``crossings``, ``grid``, ``parasitics``, ``corners``,
   ``design``, ``bench``, ``coverage``, ``size``, ``placement``,
   ``structure``: pass.
+* ``clocks``: 16 of 18 items pass; the two that fail say that the clock
+  rows of the clone's pending list have nothing under them (they were
+  already removed on main).
+* ``drc``: fails on 17 M2.S.6 and 38 M3.S.6 corner-to-corner spacing
+  markers in 157 of 782 windows, where the database before the ECO passed.
+  These come from the held routing: the router reported no violation, but
+  it does not hold that rule against the held special wiring, even with the
+  patch rectangles held. Run m5e's first held routing failed on the same
+  rule family. Not yet fixed.
+* ``rtl``: the 84 constant correlator bits of the pending row.
+* ``macros``, ``gatesim``, ``power``, ``ir``, ``mutants``, ``constrained``,
+  ``exceptions``, ``sdc``: pass.
 * Own checks: ``check-final`` (SLVT 8,072 of 147,830 logic and clock
-  cells, 5.5%), ``check-floorplan-final`` and ``four-state`` pass;
-  ``scan-shift`` was still simulating.
-* ``routing``, ``drc``, ``clocks``, ``rtl`` and the rest were still running.
+  cells, 5.5%), ``check-floorplan-final``, ``four-state`` and
+  ``scan-shift`` (16 chains, 3,200 shift cycles, 2,400 s of simulation)
+  pass.
+* ``routing`` was still running.

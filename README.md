@@ -59,7 +59,7 @@ Since run m5:
 - Run m11 routes run m9 in detail (the flow of commit `3f8c68a`, whose stages
   up to global routing are those of `e7750c2`): seven iterations to no
   violation (44,540, 5,204, 3,109, 58, 19, 19, 0) in 3 h 10 min on 8
-  threads, with other runs beside it. Before its ECO, sign-off passes `clocks` (16 of 16), `routing`, `drc`, `lvs` and the other checks that ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11). The final stage's three ECO rounds then changed 171, 19 and 4 cells and routed each round's nets with all others held, each in one pass to no router violation; by their own report the routed result meets setup (+8.5 ps at SS), hold (+4.3 ps at FF) and removal (+7.5 ps) in both modes, with 19 slew misses left (the worst on the inputs of two macro clock buffers, 402 ps). Sign-off of that final database (`make signoff-frozen` in the run's clone) passes `slack` at SS, TT and FF in both modes apart from the three pending rows that no longer had a miss under them (setup, hold, removal; removed) and fails `electrical` on the same 19 pins; its other checks were still running at this commit.
+  threads, with other runs beside it. Before its ECO, sign-off passes `clocks` (16 of 16), `routing`, `drc`, `lvs` and the other checks that ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11). The final stage's three ECO rounds then changed 171, 19 and 4 cells and routed each round's nets with all others held, each in one pass to no router violation; by their own report the routed result meets setup (+8.5 ps at SS), hold (+4.3 ps at FF) and removal (+7.5 ps) in both modes, with 19 slew misses left (the worst on the inputs of two macro clock buffers, 402 ps). Sign-off of that final database (`make signoff-frozen` in the run's clone) passes `slack` at SS, TT and FF in both modes apart from the three pending rows that no longer had a miss under them (setup, hold, removal; removed) passes `clocks`, `lvs`, `equiv`, `gatesim` and the project's scan-shift and four-state checks, and fails `electrical` on the same 19 pins and `drc` on 55 corner-to-corner spacing markers that the held ECO routing left (the database before the ECO passed `drc`); `routing` was still running at this commit.
 - Detailed routing and the ECO stages now run with jemalloc (commit
   `bae8d8f`): the C library's allocator had kept the memory that the router
   frees after each batch of workers. Run m11 peaked at 42.6 GB (run m5:
@@ -157,6 +157,11 @@ of run m11's routed database before its ECO, unless another run is named):
   edge. Such feeds need repeaters or a stronger tap (not yet done).
   Setup, hold and removal pass after the ECO (run m11: +8.5 ps, +4.3 ps,
   +7.5 ps by the ECO's own report), so their rows left `signoff/pending`.
+- DRC after the ECO: 17 M2.S.6 and 38 M3.S.6 corner-to-corner markers on
+  run m11's final database. The held ECO routing causes them: the router
+  does not hold that rule against held special wiring (run m5e showed the
+  same rule family). Routing beside held wires needs another remedy; not
+  yet fixed.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
   proves them constant), on run m11's routed netlist as well.
