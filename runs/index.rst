@@ -376,6 +376,32 @@ this folder.
      -
      - 42.6 GB (8 threads, jemalloc)
      - Run m11: run m9 routed in detail, and its ECO
+   * - m11, final
+     - ECO stage of ``66d840f`` on run m11's routed database
+     - three ECO rounds (171, 19, 4 cells) with held routing, GDS; sign-off in full
+     - met (+8.5 by the ECO's report)
+     - 0.0
+     - met
+     - 194 routing and 55 DRC corner-spacing markers from the held routing
+     -
+     - 147,830 logic and clock cells
+     -
+     -
+     - 23.2 GB or less (held routing's scratch session)
+     - Run m11: run m9 routed in detail, and its ECO
+   * - k3
+     - kit-update ECO with held routing on run m5's routed database
+     - repairs (626 cells), held routing in two passes to no router violation
+     - -25.0
+     - -1.24
+     - 10.8 / 3.6
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run k1: kit-update ECO on run m5, to global route
    * - k1
      - kit-update ECO of ``9517d29`` on run m5's routed database
      - repairs and global routing of the changed nets

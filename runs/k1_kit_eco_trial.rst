@@ -79,3 +79,31 @@ Open
 * The databases of the current flow hold no SLVT flop, so their kit ECO
   swaps only the banned AOI and OAI gates. Run k1 is a trial of the scripts
   on the latest routed database, not the release's ECO.
+
+Run k3: the same ECO with held routing
+======================================
+
+Run k3 runs the kit-update ECO again on run m5's final database, in the
+same clone, with the held ECO routing of commits ``bae8d8f`` and
+``66d840f`` (jemalloc, 4 threads, at low priority beside run m11). The
+repairs gave the same 626 cells changed beyond the twins (0.42% of 149,665;
+915 with the twins' moves, 0.61%). The held routing released 1,812 nets
+within 0.05 um of the changed cells and routed 3,369. Its first pass took
+81 minutes and left 42 violations against 12 held nets. The second pass
+released those nets and routed 3,381 nets to no violation in 54 minutes.
+The round's report on the routed result, extracted with the updated kit's
+rules:
+
+.. code-block:: text
+
+   ECO slack, routed, func SS: setup -25.0 ps (106 ends, -1235 ps), hold 10.8 ps (0 ends, 0 ps)
+   ECO slack, routed, func FF: setup 209.7 ps (0 ends, 0 ps), hold 3.6 ps (0 ends, 0 ps)
+   ECO slack, routed, shift FF: ... hold 3.6 ps (0 ends, 0 ps), removal -2.4 ps (2 ends, -5 ps)
+   ECO electrical, routed: 87 pins over their slew limit, 0 over their capacitance limit
+
+``make eco-check`` (no banned instance, at most 5% changed beyond the swaps,
+macros and grid unchanged) and the final check of the ECO database pass.
+Sign-off of the ECO configuration was still running at low priority when
+this record was written; its views were not built. The held routing is
+expected to leave corner-spacing markers here too (run m11).
+

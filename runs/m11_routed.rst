@@ -221,4 +221,23 @@ Results known when this record was written:
   cells, 5.5%), ``check-floorplan-final``, ``four-state`` and
   ``scan-shift`` (16 chains, 3,200 shift cycles, 2,400 s of simulation)
   pass.
-* ``routing`` was still running.
+* ``routing``: fails on 60 corner-spacing markers on M2 and 134 on M3,
+  the same cause as the DRC markers (the database before the ECO passed).
+
+The run ended SIGNOFF FAIL on ``routing``, ``drc``, ``slack`` and
+``clocks`` (the last two only through the clone's stale pending rows) with
+``rtl`` and ``electrical`` open. With the pending list of this commit, the
+misses left are the corner spacing that the held ECO routing leaves, the 19
+slew misses, and the rtl check's 84 constant bits.
+
+Open
+====
+
+* Held ECO routing: new wires end at corner distance from held special
+  wiring (194 routing and 55 DRC markers here). The router must see the
+  wires beside the routed nets as its own (the 0.5 um trial of run m5e
+  was too slow), or a repair step must follow the splice.
+* Long macro clock feeds from the BUFx4 taps (about 250 um) break the slew
+  limit.
+* ``make signoff`` from a clean checkout of the current commit has not run:
+  run m11 reused run m9's stages up to global routing.

@@ -59,7 +59,19 @@ Since run m5:
 - Run m11 routes run m9 in detail (the flow of commit `3f8c68a`, whose stages
   up to global routing are those of `e7750c2`): seven iterations to no
   violation (44,540, 5,204, 3,109, 58, 19, 19, 0) in 3 h 10 min on 8
-  threads, with other runs beside it. Before its ECO, sign-off passes `clocks` (16 of 16), `routing`, `drc`, `lvs` and the other checks that ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11). The final stage's three ECO rounds then changed 171, 19 and 4 cells and routed each round's nets with all others held, each in one pass to no router violation; by their own report the routed result meets setup (+8.5 ps at SS), hold (+4.3 ps at FF) and removal (+7.5 ps) in both modes, with 19 slew misses left (the worst on the inputs of two macro clock buffers, 402 ps). Sign-off of that final database (`make signoff-frozen` in the run's clone) passes `slack` at SS, TT and FF in both modes apart from the three pending rows that no longer had a miss under them (setup, hold, removal; removed) passes `clocks`, `lvs`, `equiv`, `gatesim` and the project's scan-shift and four-state checks, and fails `electrical` on the same 19 pins and `drc` on 55 corner-to-corner spacing markers that the held ECO routing left (the database before the ECO passed `drc`); `routing` was still running at this commit.
+  threads, with other runs beside it. Before its ECO, sign-off passes
+  `clocks` (16 of 16), `routing`, `drc`, `lvs` and the other checks that
+  ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in
+  `shift` by 53.0 ps and the slew limit on 258 pins (record: Run m11). The
+  final stage's three ECO rounds then changed 171, 19 and 4 cells, each
+  routing its nets with all others held in one pass to no router violation.
+  Sign-off of the final database (`make signoff-frozen` in the run's clone)
+  passes `slack` at SS, TT and FF in both modes, `clocks`, `lvs`, `equiv`,
+  `gatesim` and the project's scan-shift and four-state checks; it fails
+  `electrical` on 19 slew misses (the worst, 402 ps, on the input of a
+  macro clock buffer), and `routing` (194) and `drc` (55) on corner-spacing
+  markers that the held ECO routing left, where the database before the ECO
+  passed both.
 - Detailed routing and the ECO stages now run with jemalloc (commit
   `bae8d8f`): the C library's allocator had kept the memory that the router
   frees after each batch of workers. Run m11 peaked at 42.6 GB (run m5:
@@ -75,12 +87,16 @@ Since run m5:
   had given up after 4 h 15 min, and sign-off found LVS clean but 266
   routing markers at held wire ends: the held wiring lacked the router's
   patch rectangles. With them held, the router left 7 violations against
-  three held nets, which a second pass now releases (not yet run).
+  three held nets, which a second pass now releases (run k3: 42 left after
+  the first pass, none after the second).
 - The kit-update ECO ran on run m5 up to global route (run k1): 377 banned
   SLVT flops swapped for their LVT twins, 0.42% of cells changed beyond
   them, the ECO checks pass, and setup stays 24.8 ps short at SS.
-  Run k3, the same ECO on run m5 with held routing, was running at this
-  commit.
+  Run k3, the same ECO on run m5 with held routing: 626 cells changed
+  beyond the twins, held routing in two passes (the second released 12
+  held nets) to no router violation, eco-check passes, setup 25.0 ps short
+  at SS and 87 slew misses by the round's own report; its sign-off was
+  still running at this commit.
 
 The RTL was frozen at commit `1fd1ab6`, with the outline of its synthesis:
 332.59 x 220.32 um die (1.510:1), sized for 52% utilization from 19,390.5 um2
@@ -157,20 +173,21 @@ of run m11's routed database before its ECO, unless another run is named):
   edge. Such feeds need repeaters or a stronger tap (not yet done).
   Setup, hold and removal pass after the ECO (run m11: +8.5 ps, +4.3 ps,
   +7.5 ps by the ECO's own report), so their rows left `signoff/pending`.
-- DRC after the ECO: 17 M2.S.6 and 38 M3.S.6 corner-to-corner markers on
-  run m11's final database. The held ECO routing causes them: the router
+- Routing and DRC after the ECO: 194 corner-spacing markers (routing) and
+  17 M2.S.6 and 38 M3.S.6 corner-to-corner markers (DRC) on run m11's
+  final database. The held ECO routing causes them: the router
   does not hold that rule against held special wiring (run m5e showed the
   same rule family). Routing beside held wires needs another remedy; not
   yet fixed.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
   proves them constant), on run m11's routed netlist as well.
-- Held ECO routing: its second pass (release of held nets left in
-  violations) is new; run m5e's held result with the router's patches held
-  has not been signed off.
+- Held ECO routing: the router reports no violation (run k3's second pass
+  cleared the 42 left against held nets), but sign-off finds corner-spacing
+  markers between new wires and held ones (run m11, above).
 - Detailed routing peaks at 42.6 GB on 8 threads with jemalloc (run m11),
   above the 36 GB aimed at.
-- The kit-update ECO: run k1 reached global route only (setup 24.8 ps short); run k3, routed with held routing, was running at this commit, so no ECO database has been signed off and its views are not built. Release 1.0 has not been made.
+- The kit-update ECO: run k3 routed it on run m5 (setup 25.0 ps short at SS, 87 slew misses, eco-check passes), but no ECO database has been signed off and its views were not built this session. Release 1.0 has not been made.
 
 ## Targets and measured results
 
