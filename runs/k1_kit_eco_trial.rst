@@ -103,7 +103,22 @@ rules:
 
 ``make eco-check`` (no banned instance, at most 5% changed beyond the swaps,
 macros and grid unchanged) and the final check of the ECO database pass.
-Sign-off of the ECO configuration was still running at low priority when
-this record was written; its views were not built. The held routing is
-expected to leave corner-spacing markers here too (run m11).
+Sign-off of the ECO configuration (``signoff/dursley_aoa_eco.toml``, the
+updated kit's rules) ran at low priority. By the time this record was
+written:
+
+* ``frozen`` (8 of 8), ``lvs``, ``equiv``, ``crossings``, ``grid``,
+  ``gatesim``, ``macros``, ``power``, ``ir``, ``sdc``, ``constrained``,
+  ``exceptions`` and the other checks that had finished: pass.
+* ``slack``: setup -25.0 ps at SS, 106 endpoints
+  (``u_solver_hi.u_correlator.lane_entry[1]`` to a lane's residual), as the
+  round reported; hold and removal pass.
+* ``drc``: 109 M2.S.6 and 241 M3.S.6 corner-to-corner markers, the held
+  routing's (as on run m11).
+* ``clocks``: run m5's tree (clock-pin slew 87.3 ps at TT, port skew
+  60.4 ps), as in run m5 itself.
+* ``rtl``: run m5's synthesis (older than the register-name fix).
+* ``electrical``: slew misses, as the round reported.
+
+``routing`` was still running. Its views were not built.
 
