@@ -37,7 +37,8 @@ PLACE_INPUTS     := flow/place.mk flow/scan_swap.tcl flow/global_place_post.tcl 
 CTS_INPUTS       := flow/cts.mk flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/port_buffers.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_post.tcl flow/final_pre.tcl
 ECO_INPUTS       := flow/eco_timing.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/eco_names.tcl \
-                    flow/eco_held/release.py flow/eco_held/route.py flow/eco_held/splice.py flow/eco_held/finish.tcl
+                    flow/eco_held/release.py flow/eco_held/route.py flow/eco_held/splice.py flow/eco_held/finish.tcl \
+                    flow/eco_held/markers.tcl flow/eco_held/filter_markers.py
 
 content_hash = $(firstword $(shell (echo '$(subst ',,$(1))'; cat $(2)) | sha1sum))
 SYNTH_HASH     := $(call content_hash,$(filter-out WORK_HOME=%,$(ORFS_ARGS)) $(SYNTH_INPUTS),$(SYNTH_INPUTS))
@@ -147,19 +148,24 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 # ECO_ROUNDS. Each repairs setup with ECO_SETUP_MARGIN to spare, since the
 # nets that it changes are estimated until they are routed: on run m5's
 # timing ECO, setup read +0.3 ps before routing and -17.8 ps at sign-off.
+# ECO_FROM_ROUND resumes the rounds: with N above 1, round N starts from
+# round N-1's database in the results folder; with N above ECO_ROUNDS no
+# round runs, and round N-1's database is the stage's result.
 ECO_ROUNDS       ?= 3
 ECO_SETUP_MARGIN ?= 10
+ECO_FROM_ROUND   ?= 1
 TIMING_ECO := $(ORFS_WORK)/results/asap7/dursley_aoa/eco
 ORFS_ECO   := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_ARGS))
 $(ECO_STAMP): | $(FINAL_STAMP)
 	rm -f $(STAMPS)/eco.*
-	round=1; start=$(RESULTS)/6_final.odb; \
-	while :; do \
+	round=$(ECO_FROM_ROUND); start=$(RESULTS)/6_final.odb; \
+	if [ $$round -gt 1 ]; then start=$(RESULTS)/6_eco_timing_$$((round - 1)).odb; test -f $$start || exit 1; fi; \
+	while [ $$round -le $(ECO_ROUNDS) ]; do \
 	  $(WITH_JEMALLOC) $(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$$round \
 	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) AOA_ODB=$$start AOA_OUT=$(RESULTS)/6_eco_timing_$$round.odb || exit 1; \
 	  start=$(RESULTS)/6_eco_timing_$$round.odb; \
 	  if grep -q "FLW-1058" $(LOGS)/eco_timing_$$round.log; then break; fi; \
-	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "ECO: $(ECO_ROUNDS) rounds, each changed cells"; break; fi; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "ECO: $(ECO_ROUNDS) rounds, each changed cells"; fi; \
 	  round=$$((round + 1)); \
 	done; \
 	cp $$start $(RESULTS)/6_eco_timing.odb
@@ -306,7 +312,7 @@ eco-names-selftest: $(ECO_STAMP)
 	@echo "The ECO renames the one net named after a port, as it must"
 
 # The held routing's last step must refuse a database in which one net has
-# no wire.
+# no wire, and its marker filter a report with a marker that has no box.
 eco-held-selftest: $(ECO_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/spoil_held.tcl RUN_LOG_NAME_STEM=spoil_held \
 	  AOA_ODB=$(OUT)/final.odb AOA_BAD_ODB=$(OUT)/spoiled_held.odb > $(OUT)/spoil_held.log 2>&1
@@ -314,6 +320,11 @@ eco-held-selftest: $(ECO_STAMP)
 	  AOA_ODB=$(OUT)/spoiled_held.odb AOA_OUT=$(OUT)/spoiled_held_out.odb > $(OUT)/eco_held_spoiled.log 2>&1
 	grep -q "FLW-1076.* 1 nets without wire" $(OUT)/eco_held_spoiled.log
 	@echo "The held routing refuses a net without wire, as it must"
+	printf 'violation type: Corner Spacing\n\tsrcs: net:a net:b\n' > $(OUT)/spoiled_markers.rpt
+	! openroad -python -no_splash -exit flow/eco_held/filter_markers.py $(RESULTS)/6_final.odb $(OUT)/final.odb \
+	  $(OUT)/spoiled_markers.rpt $(OUT)/spoiled_markers_kept.rpt > $(OUT)/spoiled_markers.log 2>&1
+	grep -q "marker without bbox or sources" $(OUT)/spoiled_markers.log
+	@echo "The held routing's marker filter refuses a marker without its box, as it must"
 
 # The scan reordering's guard must stop a reordering that moves functional
 # loads (the chain end joined as in run m3).

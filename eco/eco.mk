@@ -33,7 +33,8 @@ $(ECO_OUT)/final.odb: $(ECO_START) $(wildcard $(KIT)/dont_use.txt $(KIT)/setRC.t
   eco/kit_eco.tcl flow/eco_round.tcl flow/eco_extract.tcl $(wildcard flow/eco_held/*) | $(KIT_TARGET)
 	mkdir -p $(ECO_OUT)
 	$(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco \
-	  AOA_ODB=$(ECO_START) AOA_KIT=$(KIT) AOA_OUT=$@.partial AOA_ECO_STOP=$(ECO_STOP)
+	  AOA_ODB=$(ECO_START) AOA_KIT=$(KIT) AOA_OUT=$@.partial AOA_ECO_STOP=$(ECO_STOP) \
+	  AOA_ECO_REFERENCE=$(abspath $(ECO_START))
 	mv $@.partial $@
 
 # The GDS is merged from the ECO's DEF as the flow's final stage merges its own.

@@ -189,8 +189,13 @@ dict for {change count} $replaced {
 utl::info FLW 1063 "Kit ECO: [tcl::mathop::+ 0 {*}[dict values $found]] banned instances, [dict size $twins] of them replaced by a twin"
 aoa_eco::report "banned cells replaced"
 
+# Clock feeds over the slew limit, 320 ps (the libraries' default_max_transition);
+# clock nets are outside repair_design
+aoa_eco::repair_clock_feeds BUFx4_ASAP7_75t_L 320.0
+aoa_eco::report "clock feeds"
+
 # Electrical
-repair_design -verbose
+repair_design -slew_margin $aoa_eco::slew_margin -verbose
 aoa_eco::report repair_design
 
 # Setup
@@ -200,7 +205,7 @@ aoa_eco::repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_t
 aoa_eco::report setup
 
 # Electrical, where setup repair left slow edges
-repair_design -verbose
+repair_design -slew_margin $aoa_eco::slew_margin -verbose
 aoa_eco::report "repair_design again"
 
 # Hold and removal, both modes at once

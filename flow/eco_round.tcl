@@ -11,6 +11,12 @@ namespace eval aoa_eco {
   # every net but the changed ones is extracted, and on run m4 that margin took
   # 3,400 hold buffers against 127 failing endpoints, 5 ps took 230.
   variable hold_margin 5
+
+  # Electrical repair works on estimated wires for the nets that it changes,
+  # and on run m11's last round 11 pins over the slew limit became 19 once
+  # routed (up to 19 ps more). Pins within this share of the limit are
+  # repaired too, in percent.
+  variable slew_margin 10
 }
 
 # Both corners in both modes, the database and the layer RC
@@ -495,9 +501,9 @@ proc aoa_eco::release_nets {cells} {
 
 # Held routing: the globally routed database goes to a scratch session as
 # DEF (flow/eco_held/route.py), which routes the nets without wires and holds
-# every other one; their wires are spliced back (splice.py), and fill and
-# supply connections follow (finish.tcl). Each step fails the stage if it
-# fails.
+# every other one; their wires are spliced back (splice.py), the router's
+# own check reads the result (check_held), and fill and supply connections
+# follow (finish.tcl). Each step fails the stage if it fails.
 proc aoa_eco::route_held {out} {
   set prefix [held_prefix]
   set python [list $::env(OPENROAD_EXE) -python -no_splash -exit]
@@ -541,10 +547,45 @@ proc aoa_eco::route_held {out} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_held.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   }
   run_held splice.py {*}$python flow/eco_held/splice.py $prefix.routed.odb $prefix.grt.odb $prefix.spliced.odb
+  check_held $prefix
   run_held finish.tcl env AOA_ODB=$prefix.spliced.odb AOA_OUT=$out \
     $::env(OPENROAD_EXE) -no_init -no_splash -exit flow/eco_held/finish.tcl
   foreach suffix {grt.odb def routed.odb routed.odb.guide routed.odb.blockers spliced.odb} {
     file delete $prefix.$suffix
   }
   utl::info FLW 1055 "ECO: written $out"
+}
+
+# Check of the spliced database. The router in the scratch session does not
+# hold corner spacing against held wiring: on run m11's final stage sign-off
+# found 194 corner-spacing markers after the held ECO routing, where the
+# database before it passed. The router's own check reads the spliced
+# database with every net ordinary (flow/eco_held/markers.tcl, the whole die,
+# so that markers left by an earlier round count too), and
+# filter_markers.py keeps the markers with a net that the ECO touched (on
+# run m11's final database: 196, among them every one of sign-off's). They
+# are named by FLW-1085 and stay in the database. Two repairs were tried on
+# run m12's fourth round and dropped (record: Run m12): routing the nets in
+# the markers again, with held vias' enclosures held as rectangles too, took
+# 45 minutes for 734 nets and left 1,395 markers where there had been 954;
+# taking out the router's patch rectangles at the markers (886) left 727,
+# 613 of them new, at the corners that the removal bared.
+proc aoa_eco::check_held {prefix} {
+  set report $::env(REPORTS_DIR)/eco_held_markers.rpt
+  run_held markers.tcl env AOA_ODB=$prefix.spliced.odb AOA_MARKERS=$report \
+    $::env(OPENROAD_EXE) -no_init -no_splash -exit flow/eco_held/markers.tcl
+  set markers [count_markers $report]
+  if {$markers > 0} {
+    utl::warn FLW 1085 "Held routing: the router's check finds $markers markers with a net that the ECO\
+      touched, listed in $report; the database keeps them"
+  } else {
+    utl::info FLW 1086 "Held routing: the router's check finds no marker with a net that the ECO touched"
+  }
+}
+
+proc aoa_eco::count_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
 }

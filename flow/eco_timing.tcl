@@ -22,8 +22,13 @@ aoa_eco::report start
 remove_fillers
 aoa_eco::snapshot
 
+# Clock feeds over the slew limit, 320 ps (the libraries' default_max_transition);
+# clock nets are outside repair_design
+aoa_eco::repair_clock_feeds BUFx4_ASAP7_75t_L 320.0
+aoa_eco::report "clock feeds"
+
 # Electrical
-repair_design -verbose
+repair_design -slew_margin $aoa_eco::slew_margin -verbose
 aoa_eco::report repair_design
 aoa_eco::report_changes repair_design
 
@@ -35,7 +40,7 @@ aoa_eco::report setup
 aoa_eco::report_changes setup
 
 # Electrical, where setup repair left slow edges
-repair_design -verbose
+repair_design -slew_margin $aoa_eco::slew_margin -verbose
 aoa_eco::report "repair_design again"
 aoa_eco::report_changes "repair_design again"
 

@@ -372,8 +372,8 @@ this folder.
      - 0 violations after the seventh detailed iteration
      -
      -
-     -
-     -
+     - 521.3 to 568.2 / 236.0 to 266.1 (global route, the flow's clock report)
+     - 919 (98 after the tree, 821 at global route)
      - 42.6 GB (8 threads, jemalloc)
      - Run m11: run m9 routed in detail, and its ECO
    * - m11, final
@@ -385,8 +385,8 @@ this folder.
      - 194 routing and 55 DRC corner-spacing markers from the held routing
      -
      - 147,830 logic and clock cells
-     -
-     -
+     - as routed
+     - 930 (11 more in the ECO rounds)
      - 23.2 GB or less (held routing's scratch session)
      - Run m11: run m9 routed in detail, and its ECO
    * - k3
