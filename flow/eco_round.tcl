@@ -589,3 +589,96 @@ proc aoa_eco::count_markers {report} {
   close $file
   return $count
 }
+
+# Clock nets are outside repair_design. On run m11 the two worst slew misses
+# at SS were macro clock feeds: 250 um of wire from a BUFx4 tap beside the
+# tree near the die's middle to a macro's clock buffer at the north edge (402
+# and 346 ps against the 320 ps limit). Each load pin of a clock net whose
+# slew at the slow corner exceeds LIMIT less the slew margin gets a buffer
+# (CELL) of its own, on the line between the net's driver and that pin, as
+# near halfway as a macro allows.
+proc aoa_eco::repair_clock_feeds {cell limit} {
+  variable slew_margin
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 1087 "ECO: no cell $cell for clock feeds"
+  }
+  set threshold [expr {$limit * (1.0 - $slew_margin / 100.0)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  sta::set_cmd_scene slow
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* $name] && ![string match clock_* $name]} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        utl::error FLW 1088 "ECO: no timing pin $pin_name on clock net $name"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew <= $threshold} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      lassign [$inst getLocation] lx ly
+      set place {}
+      foreach t {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+        set x [expr {int($dx + $t * ($lx - $dx))}]
+        set y [expr {int($dy + $t * ($ly - $dy))}]
+        set inside 0
+        foreach box $macros {
+          if {$x >= [$box xMin] - 2000 && $x <= [$box xMax] + 2000 && $y >= [$box yMin] - 2000 && $y <= [$box yMax] + 2000} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          set place [list $x $y]
+          break
+        }
+      }
+      if {$place eq {}} {
+        set place [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
+      }
+      set index 1
+      while {[$block findInst clock_feed_repeater_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master clock_feed_repeater_$index]
+      set feed [odb::dbNet_create $block clock_feed_repeater_net_$index]
+      $feed setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $feed
+      $iterm connect $feed
+      $buffer setLocation {*}$place
+      $buffer setPlacementStatus PLACED
+      incr count
+      puts [format "Clock feed: %s at %.1f ps on %s, %s placed at %.1f, %.1f um" $pin_name $slew $name \
+        [$buffer getName] [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
+    }
+  }
+  utl::info FLW 1089 "ECO: $count clock feed buffers inserted"
+}
