@@ -11,10 +11,12 @@ the block only on the M7 tracks that the block keeps free for it, and feeds the
 block's supplies through its M9 pins.
 
 These notes give what the top needs from the block. The figures come from the
-final database of run m4 (its sign-off record is commit ``dbd7f60``), which is
-described in the record Run m4: the mended flow from a clean checkout, and an
-ECO. Run m4 is not signed off: setup and hold inside the block, clock slew,
-routing and DRC are still open (the README, section Status). The block will be handed
+final database of run m11 (record: Run m11: run m9 routed in detail, and its
+ECO), whose views were built with ``make -f flow/views.mk`` at commit
+``6cab4a0`` (views and ``views-compare``, 4 threads). Run m11 is not signed
+off: sign-off passes its timing at every corner in both modes and its clock
+checks, and fails on 19 slew misses and on corner-spacing markers that the
+held ECO routing left (the README, section Status). The block will be handed
 over again from the ECO's database on the updated kit (section Late kit update
 and ECO).
 
@@ -29,8 +31,9 @@ own with only that corner's libraries loaded, because with both corners in one
 session the fast model takes the slow corner's clock-to-output (sign-off's
 closing notes, section asap7 at 20,000 cells and more). The models are written
 in the functional mode from the constraints without the inputs' driving cell,
-since the model writer would add that cell to every arc of the clock ports. The table lists the views of run m4's database, which took
-9 min 11 s on 2 threads.
+since the model writer would add that cell to every arc of the clock ports. The
+table lists the views of run m11's final database, which took 8 min 38 s on 4
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +43,7 @@ since the model writer would add that cell to every arc of the clock ports. The 
      - Size
      - Contents
    * - ``dursley_aoa.gds``
-     - 217.6 MB
+     - 212.4 MB
      - The routed block, as streamed by the flow
    * - ``dursley_aoa.lef``
      - 0.2 MB
@@ -52,14 +55,14 @@ since the model writer would add that cell to every arc of the clock ports. The 
        and 153 hold arcs on the inputs, 150 clock-to-output arcs, and the
        latency of each clock from its pin
    * - ``dursley_aoa.v``
-     - 20.6 MB
-     - Netlist, 152,059 instances with the 18 macros, without the 210,596
+     - 20.3 MB
+     - Netlist, 147,848 instances with the 18 macros, without the 219,659
        fill, tap and decap cells
    * - ``dursley_aoa_slow.spef``, ``dursley_aoa_fast.spef``
-     - 262.4 MB each
-     - Parasitics of 152,247 nets, extracted with the platform's rules, the
-       same as sign-off's extraction of run m4. The rules hold one process
-       corner, so both files are the same.
+     - 250.9 MB each
+     - Parasitics of 148,071 nets, extracted with the platform's rules, which
+       sign-off's extraction also reads. The rules hold one process corner,
+       so both files are the same.
    * - ``dursley_aoa_func.sdc``, ``dursley_aoa_shift.sdc``
      - 0.3 and 0.2 MB
      - The constraints of each mode as read on the routed block, with the port
@@ -67,8 +70,9 @@ since the model writer would add that cell to every arc of the clock ports. The 
        Times are in ps and capacitances in fF.
 
 Read in OpenSTA on their own, the netlist, the slow SPEF and the ``func``
-constraints give run m4's sign-off figures at SS: setup WNS -307.75 ps, TNS
--32.03 ns, and worst hold -48.01 ps. The models list VDD and VSS as plain inputs
+constraints of run m4's views gave run m4's sign-off figures at SS (setup WNS
+-307.75 ps, TNS -32.03 ns, worst hold -48.01 ps); that comparison was not
+repeated on run m11's views. The models list VDD and VSS as plain inputs
 without arcs, and the netlist has no supply ports. The model writer sets the SDC's derates aside, so the models
 carry no on-chip variation (section Port timing).
 
@@ -91,24 +95,28 @@ Clocks
      - 1.000 ns, 10 ns
      - 3% of the period
      - 8 ps
-     - 335 to 563 ps
-     - 209 to 355 ps
+     - 288 to 505 ps
+     - 178 to 299 ps
    * - Ring
      - ``ring_clk``, north, M5
      - 8.000 ns, 10 ns
      - 3% of the period
      - 8 ps
-     - 159 to 189 ps
-     - 98 to 119 ps
+     - 157 to 205 ps
+     - 98 to 120 ps
 
 The two clocks are asynchronous. Every path between them inside the block ends
 at a two-flop synchronizer or at a FIFO entry that is read behind its
 synchronized pointer, so the top times no path between them through the block.
-The latencies are the timing models' clock-tree arcs for a rising clock, from
-the pin to the earliest and the latest sink of run m4's routed block. The top
-balances its own tree against them. They must be taken from the final views,
-not from an earlier stage: in run m4 the gated branches of the ingress arrived
-up to 143 ps later once routed than the tree stage had estimated.
+The latencies are the timing models' clock-tree arcs (the least of the
+minimum and the most of the maximum arcs over the models' slew index), from
+the pin to the earliest and the latest sink of run m11's final block; the
+earliest sinks are SRAM clock pins, which run ahead of the registers by
+their lead. The top balances its own tree against them. They must be taken
+from the final views, not from an earlier stage: in run m4 the gated branches
+of the ingress arrived up to 143 ps later once routed than the tree stage had
+estimated, and on run m11 global routing still moved the registers' arrivals
+by 18.6 ps (median) against the tree stage.
 
 
 Port timing
@@ -147,13 +155,12 @@ every output is loaded with 10 fF there.
      - 30% of the chain's clock period
 
 Every output comes straight from a flop, and no input reaches an output without
-passing a register. In run m4, ``rpt_tready`` misses its budget by 5.2 ps at SS
-(its path to ``u_report.ing_ready``); every other port meets its budget at both
-corners.
+passing a register. On run m11's final database every port meets its budget
+at SS, TT and FF (sign-off's ``slack`` passes in both modes).
 
 ``make views-compare`` times the block's own port paths at each corner, with the
 SPEF and the full constraints, and sets them against the models' arcs. It took
-10 min 25 s on 2 threads for run m4's views. The table gives the block's figure
+8 min 43 s on 4 threads for run m11's views. The table gives the block's figure
 less the model's, in ps, over each group of ports. A positive setup or hold
 figure means that the block needs more than its model says. A negative figure on
 the earliest output change means that the output can change sooner than the
@@ -169,62 +176,63 @@ model shows.
      - FF
    * - ``est_*`` inputs
      - setup, hold
-     - -4.6 to +22.9, +48.6 to +68.8
-     - +6.3 to +19.3, +22.6 to +29.8
+     - -5.9 to +28.5, +52.0 to +66.8
+     - +6.1 to +20.8, +23.7 to +29.1
    * - ``rpt_tready``
      - setup, hold
-     - +16.0, +55.7
-     - +16.9, +23.8
+     - +8.8, +54.2
+     - +16.8, +23.6
    * - ``ring_in_*``, ``ring_node_id``
      - setup, hold
-     - 0.0 to +34.5, +16.7 to +40.3
-     - +3.9 to +20.2, +9.0 to +17.2
+     - -7.1 to +25.0, +17.9 to +40.1
+     - +0.9 to +16.1, +9.6 to +17.1
    * - ``scan_in[14:0]``
      - setup, hold
-     - +0.2 to +35.0, +34.4 to +63.6
-     - +7.0 to +18.5, +19.1 to +32.3
+     - -1.2 to +30.3, +34.7 to +63.6
+     - +7.5 to +17.0, +19.5 to +29.1
    * - ``scan_in[15]``
      - setup, hold
-     - +20.4, +26.6
-     - +14.7, +15.4
+     - +10.8, +29.6
+     - +9.5, +14.5
    * - ``est_ready``
      - latest, earliest output change
-     - +66.8, -202.4
-     - +29.7, -130.0
+     - +60.4, -168.7
+     - +27.2, -117.7
    * - ``rpt_*`` outputs
      - latest, earliest output change
-     - +40.8 to +63.8, -138.7 to -33.1
-     - +17.8 to +27.0, -87.5 to -24.7
+     - +40.1 to +60.7, -114.0 to -28.2
+     - +17.4 to +25.5, -73.1 to -22.7
    * - ``ring_out_*``
      - latest, earliest output change
-     - +18.1 to +43.2, -67.9 to -14.5
-     - +6.5 to +18.7, -40.7 to -12.2
+     - +18.8 to +42.1, -29.4 to -15.7
+     - +6.7 to +17.6, -21.4 to -12.9
    * - ``scan_out[14:0]``
      - latest, earliest output change
-     - +53.8 to +77.8, -53.3 to -19.9
-     - +25.5 to +39.9, -43.4 to -24.0
+     - +58.6 to +69.3, -55.1 to -41.1
+     - +27.0 to +32.4, -40.7 to -31.5
    * - ``scan_out[15]``
      - latest, earliest output change
-     - +43.5, -57.8
-     - +23.3, -37.6
+     - +45.2, -43.7
+     - +22.5, -31.4
 
 The same target times the block a second time without the constraints' derates
 and driving cells. Its input figures then equal the models' setup and hold arcs
 to 0.1 ps at both corners, so the models hold the block's paths, and the input
 differences above are the 5% derates and the drivers of the data and clock pins,
-which the models leave out. The latest output changes then come 2.5 to 30.6 ps
+which the models leave out. The latest output changes then come 4.0 to 27.6 ps
 earlier than the models', so those arcs err on the safe side for setup. Two
 differences matter at the top.
 
-- Hold at the inputs. The block needs up to 69 ps (SS) and 32 ps (FF) more hold
+- Hold at the inputs. The block needs up to 67 ps (SS) and 29 ps (FF) more hold
   than its models state.
 - The earliest output change. A model keeps one delay table for each output
   edge, that of the latest path. ``est_ready``, ``rpt_tvalid`` and
   ``ring_out_valid`` are driven both from their own flop and from the reset
   synchronizer's gate, and the model takes the synchronizer's longer path, so
-  they can change up to 202 ps (``est_ready``, SS) and 130 ps (FF) sooner than
-  the model shows. The other outputs can change up to 58 ps (SS) and 43 ps (FF)
-  sooner.
+  they can change up to 169 ps (``est_ready``, SS) and 118 ps (FF) sooner than
+  the model shows, ``rpt_tvalid`` up to 114 ps (SS) and 73 ps (FF). The scan
+  and ring outputs can change up to 55 ps (SS) and 41 ps (FF) sooner; for the
+  other report outputs the comparison gives only the group's range above.
 
 For hold, the top should therefore either time the block flat from its netlist
 and SPEF, or add the figures above to its hold margins: the earliest-output
@@ -243,10 +251,10 @@ which also gives what a reset of one domain alone does). ``est_ready``,
 falls.
 
 Inside the block each reset is bounded by a ``set_max_delay`` of 1.0 ns from the
-port, with no hold check. In run m4 those paths take 30.6 ps (``rst_n``) and
-48.2 ps (``ring_rst_n``) at SS. The models turn the bound into a setup arc
-against the clock (-399.1 ps for ``rst_n`` against ``clk`` and -162.4 ps for
-``ring_rst_n`` against ``ring_clk`` at SS, -245.0 and -102.1 ps at FF), which
+port, with no hold check. In run m11 those paths take 123.2 ps (``rst_n``) and
+110.0 ps (``ring_rst_n``) at SS. The models turn the bound into a setup arc
+against the clock (-293.5 ps for ``rst_n`` against ``clk`` and -90.3 ps for
+``ring_rst_n`` against ``ring_clk`` at SS, -192.6 and -66.0 ps at FF), which
 does not describe an asynchronous input. The top should set a false path to
 these two pins and time its reset nets as its own asynchronous nets. In the
 ``shift`` mode ``test_mode`` bypasses the reset synchronizers, and the resets
@@ -261,7 +269,8 @@ pin order for the top lists every signal pin with its edge, its place along
 that edge, its layer and its centre in um. It is written from the database by
 ``make pin-order`` into ``constraints/dursley_aoa_pins.csv``, and ``make
 pin-order-check`` fails if the ECO's or the frozen database differs from it in
-any pin. West and east pins are counted from south to north, north and south
+any pin; against run m11's final database it found the 309 pins as
+committed. West and east pins are counted from south to north, north and south
 pins from west to east.
 
 .. list-table::
@@ -343,9 +352,10 @@ and has no other way into the grid.
 The chip's limit is 2.5% static drop per rail, and the drops of the levels add,
 so the limit is shared out between the top and the block. We take half, 1.25%
 (8.75 mV of 0.70 V), as the block's share, and leave the other half to the top
-from its supply down to our M9 pins. In run m4 the block's own drop, with the
-M9 pins held ideal, was 1.107% (7.75 mV) on VSS and 0.961% (6.73 mV) on VDD, at
-105.1 mW from the workload's activity at TT. The block's sign-off still holds
+from its supply down to our M9 pins. On run m11's final database the block's
+own drop, with the M9 pins held ideal, was 1.107% (7.75 mV) on VSS and 0.96%
+(6.73 mV) on VDD, at 105.8 mW from the workload's activity at TT (sign-off's
+``ir`` and ``power``). The block's sign-off still holds
 its grid to the whole 2.5%, so the share is kept by this figure, not by that
 check.
 
@@ -368,15 +378,15 @@ from the block's netlist, SPEF and shift constraints. Chain i runs from
      - Flops each
    * - 0 to 14
      - ``clk``
-     - 1,567 or 1,568
+     - 1,583 or 1,584
    * - 15
      - ``ring_clk``
      - 666
 
 The kit's scan flops have only an inverted output, so each flop inverts the
 data passed through it, and a chain of odd length delivers the complement of
-what was shifted in. The scan shift check of run m4 shifted all 16 chains,
-24,180 flops, with no mismatch.
+what was shifted in. The scan shift check of run m11's final database shifted
+all 16 chains, 24,415 flops, with no mismatch.
 
 
 Estimates
@@ -387,8 +397,9 @@ the macros by 10% at every corner and applies their 50 ps setup and hold at
 every corner, and each figure that rests on them is an estimate:
 
 - the block's internal slack on every path into or out of a macro,
-- the power, of which 86.9 mW of the 105.1 mW is the macros', and with it the
-  IR drop in section Power,
+- the power, of which 86.9 mW of the 105.1 mW was the macros' in run m4 (not
+  split again for run m11's 105.8 mW), and with it the IR drop in section
+  Power,
 - the latency of the clocks where a macro clock pin is the earliest or latest
   sink.
 
@@ -409,7 +420,12 @@ and ``make pin-order-check`` compares its pins with the committed order.
 
 The release's ECO database has not been built yet. The scripts were tried on
 run m5's routed database up to global routing (run k1), where the only
-banned cells were SLVT scan flops that the flow now bars anyway.
+banned cells were SLVT scan flops that the flow now bars anyway, and to a
+routed database with held routing (run k3: 626 cells changed beyond the
+swaps, setup 25.0 ps short at SS by the ECO's own report, not signed off).
+On run m11's final database the ECO (run k4) swaps 329 SLVT scan flops for
+their LVT twins and inserts 3 clock feed repeaters before its repairs; it
+had not finished when these notes were last written.
 
 .. list-table::
    :header-rows: 1

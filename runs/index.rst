@@ -389,6 +389,19 @@ this folder.
      - 930 (11 more in the ECO rounds)
      - 23.2 GB or less (held routing's scratch session)
      - Run m11: run m9 routed in detail, and its ECO
+   * - m12
+     - a fourth ECO round of ``f1a8e9f`` on run m11's final database
+     - clock feed repeaters, 10% slew margin (724 cells), held routing in two passes, the router's check; sign-off in full
+     - met (``slack`` passes)
+     - 0.0
+     - met
+     - 943 routing and 314 DRC corner-spacing markers from the held routing; 6 slew misses at SS
+     -
+     - 148,527 logic and clock cells
+     - as routed, with 3 feed repeaters
+     - 996 (66 more in the fourth round)
+     - 31.7 GB (held routing's scratch session, DRT log); 36.3 GB in a dropped repair
+     - Run m12: run m11's fourth ECO round, clock feeds and routing markers
    * - k3
      - kit-update ECO with held routing on run m5's routed database
      - repairs (626 cells), held routing in two passes to no router violation

@@ -32,15 +32,17 @@ their records are listed in [Runs](runs/index.rst).
 The block is not signed off. Figures below name their run and commit; runs
 and their records are in `runs/` ([Runs](runs/index.rst)).
 
-The last sign-off in full is run m5: the frozen RTL through the flow of
-commit `157b432`, which builds the clock tree for the wires it gets and
-repairs timing again at global route (record: Run m5: clock gates with their
-registers, repair at global route). Detailed routing converged to no
-violation, and `make signoff` in the run's clone gave SIGNOFF FAIL only
-because six rows of run m4 in `signoff/pending` had nothing left under
-them. Those rows were removed; every remaining miss stands in
-`signoff/pending`. Setup at SS reads -11.4 ps (run m4: -308 ps), hold is met
-at every corner, and routing, DRC and LVS are clean.
+The best routed database is run m11's final one (record: Run m11: run m9
+routed in detail, and its ECO; flow to global route of `e7750c2`, detailed
+routing of `3f8c68a`, ECO stage of `66d840f`, signed with signoff 1.6d by
+`make signoff-frozen` in the run's clone). It passes `slack` at SS, TT and FF
+in both modes, `clocks`, `lvs`, `equiv`, `gatesim` and the project's own
+checks, and fails `routing` and `drc` on corner-spacing markers that the held
+ECO routing left, `electrical` on 19 slew misses, and `rtl` on the 84
+registers of its `tool:` row. Every miss stands in `signoff/pending`. Run
+m12, a fourth ECO round on it, is a trial (below). The sign-off of run m5 in
+full (commit `157b432`) was the last with routing, DRC and LVS clean, at
+-11.4 ps of setup.
 
 Since run m5:
 
@@ -97,6 +99,34 @@ Since run m5:
   held nets) to no router violation, eco-check passes, setup 25.0 ps short
   at SS and 87 slew misses by the round's own report; its sign-off was
   still running at this commit.
+- Run m12 adds a fourth round to run m11's ECO (commits `f1a8e9f` and
+  `de2597a`; record: Run m12: run m11's fourth ECO round, clock feeds and
+  routing markers). Clock feeds over 288 ps at SS now get a repeater of
+  their own (3 on run m11), and the electrical repair keeps a 10% slew
+  margin. Sign-off of run m12's database (`signoff run` in the run's clone)
+  passes `slack` (45 of 45), `clocks`, `lvs`, `equiv`, `ir` and the other
+  checks listed in the record; `electrical` falls from 19 pins over the
+  limit at SS to 6 (worst 330.7 ps, gate inputs; TT and FF pass), but its
+  larger held routing left 943 corner-spacing markers in `routing` (run
+  m11: 194) and 314 in `drc` (run m11: 55), so run m11's final database
+  stays the best.
+- The ECO rounds now run the router's own check on the held routing
+  (`flow/eco_held/markers.tcl`, `flow/eco_held/filter_markers.py`) and name
+  what they find (FLW-1085). On run m11's final database it keeps 196
+  corner-spacing markers, among them all 191 net pairs of sign-off's 194.
+  Two repairs were tried on run m12 and dropped: routing the nets in the
+  markers again (954 markers became 1,395) and taking out the router's patch
+  rectangles at them (727 left, 613 of them new). With the held patches of
+  runs m5e and k3, that makes three attempts on this class; it stays in
+  `signoff/pending` with run m11's figures as its best.
+- The hand-off views of run m11's final database were built (`make -f
+  flow/views.mk` with that database, 8 min 38 s on 4 threads, and
+  `views-compare`), the pin order checks against it (309 pins as
+  committed), and the [integration notes](doc/integration.rst) now give run
+  m11's figures. `make macro-clock` on run m11's final database: 1,158 hold
+  buffers at the 1,842 macro inputs (0.63 a pin), 380 of them at
+  `u_meas_4` and 202 at the upper solver's basis SRAM, whose clock leads
+  are the smallest (61.7 and 31.6 ps).
 
 The RTL was frozen at commit `1fd1ab6`, with the outline of its synthesis:
 332.59 x 220.32 um die (1.510:1), sized for 52% utilization from 19,390.5 um2
@@ -154,40 +184,48 @@ Closed:
   M1 to M7 capacitance scaled by 1.08. `make kit-check` compares the copy with
   the installed kit and `make kit-check-selftest` shows it failing on a
   spoiled copy.
-- Hand-off views of run m4's database (`make views`): GDS, LEF abstract,
+- Hand-off views of the frozen database (`make views`): GDS, LEF abstract,
   Liberty models at SS and FF (one session each), netlist, SPEF by corner and
-  SDC by mode; the pin order for the top (`constraints/dursley_aoa_pins.csv`,
-  with its generator and `make pin-order-check`); the models' port arcs against
-  the block's own paths (`make views-compare`); and the
-  [integration notes](doc/integration.rst).
+  SDC by mode, built last for run m11's final database; the pin order for the
+  top (`constraints/dursley_aoa_pins.csv`, with its generator and `make
+  pin-order-check`, which finds run m11's 309 pins as committed); the models'
+  port arcs against the block's own paths (`make views-compare`); and the
+  [integration notes](doc/integration.rst), with run m11's figures.
 
-Open (each sign-off miss with its row in `signoff/pending`; sign-off figures
-of run m11's routed database before its ECO, unless another run is named):
+Open (each sign-off miss with its row in `signoff/pending`; figures of run
+m11's final database, the best routed one, unless another run is named):
 
-- Electrical: 19 pins over the 320 ps slew limit at SS, 2 at TT, 1 at FF
-  on run m11's final database, led by the input nets of
-  `clock_macro_buffer_12` (402 ps at SS) and `clock_macro_buffer_13`, clock
-  nets that the ECO's electrical repair does not touch: each is a 250 um
-  wire from its feed's first trim, the BUFx4 tap that run m9 puts beside
-  the tree driver near the die's middle, to a macro buffer at the north
-  edge. Such feeds need repeaters or a stronger tap (not yet done).
-  Setup, hold and removal pass after the ECO (run m11: +8.5 ps, +4.3 ps,
-  +7.5 ps by the ECO's own report), so their rows left `signoff/pending`.
 - Routing and DRC after the ECO: 194 corner-spacing markers (routing) and
-  17 M2.S.6 and 38 M3.S.6 corner-to-corner markers (DRC) on run m11's
-  final database. The held ECO routing causes them: the router
-  does not hold that rule against held special wiring (run m5e showed the
-  same rule family). Routing beside held wires needs another remedy; not
-  yet fixed.
+  17 M2.S.6 and 38 M3.S.6 corner-to-corner markers (DRC) on run m11's final
+  database, where the database before the ECO passed both. The held ECO
+  routing causes them: in its scratch session the router holds corner
+  spacing neither against held vias nor against held rectangles. Three
+  attempts did not clear them (runs m5e and k3, run m12 twice); run m12's
+  larger fourth round left 943 and 314.
+- Electrical: 19 pins over the 320 ps slew limit at SS on run m11's final
+  database (2 at TT, 1 at FF), led by two 250 um macro clock feeds. Run
+  m12's fourth round, with repeaters on those feeds and a 10% slew margin,
+  leaves 6 at SS (worst 330.7 ps, gate inputs) and none at TT or FF, on a
+  database with more routing markers.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
-  proves them constant), on run m11's routed netlist as well.
-- Held ECO routing: the router reports no violation (run k3's second pass
-  cleared the 42 left against held nets), but sign-off finds corner-spacing
-  markers between new wires and held ones (run m11, above).
+  proves them constant); tried again with signoff 1.6d on run m12's final
+  netlist: the same 84.
+- Macro hold buffers: 0.63 a macro input on run m11's final database, but
+  380 at `u_meas_4` and 202 at the upper solver's basis SRAM, more than one
+  a pin there.
 - Detailed routing peaks at 42.6 GB on 8 threads with jemalloc (run m11),
   above the 36 GB aimed at.
-- The kit-update ECO: run k3 routed it on run m5 (setup 25.0 ps short at SS, 87 slew misses, eco-check passes), but no ECO database has been signed off and its views were not built this session. Release 1.0 has not been made.
+- The flow of this commit has not been run from a clean checkout: run m11
+  ran in a clone with run m9's stages up to global routing and the ECO
+  scripts of `66d840f`, and run m12 added its fourth round with those of
+  `f1a8e9f` (one step, the fill of round 4, by hand from the round's spliced
+  database; see its record). `make signoff` from a clean checkout was not
+  run this session.
+- The kit-update ECO on run m11's final database (run k4) was started
+  with this commit's scripts and had not finished when this commit landed;
+  no ECO database has been signed off, the ECO's views have not been built,
+  and release 1.0 has not been made.
 
 ## Targets and measured results
 
@@ -221,7 +259,7 @@ project's sign-off: only its `SIGNOFF PASS` verdict signs the design off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check, and that check's own test on a spoiled database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/`; `make final` ends with the scripted ECO on the routed database: rounds of repair on extracted parasitics, each routing its changed nets with every other net held (`flow/eco_held/`), until one changes no cell or three have run |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/`; `make final` ends with the scripted ECO on the routed database: rounds of repair on extracted parasitics (clock feeds, slew with a 10% margin, setup, hold and removal), each routing its changed nets with every other net held (`flow/eco_held/`) and checking the result with the router's own rule check, until one changes no cell or three have run (`ECO_FROM_ROUND` resumes them) |
 | `make signoff` | the release's sign-off: `make signoff-frozen` (the flow to GDS with its ECO stage, then `signoff run --record` in full beside the project's own checks of the final database), `make signoff-eco` (the kit-update ECO, `signoff run` on its configuration and its own targets), the views of both databases and the pin-order check |
 | `make scan-shift`, `make four-state`, `make check-final`, `make check-floorplan-final` | the project's own checks of the final database, each also run by `make signoff` |
 | `make scan-shift-selftest`, `make four-state-selftest`, `make check-final-selftest`, `make scan-restitch-selftest`, `make port-buffers-selftest`, `make eco-names-selftest`, `make eco-held-selftest` | each own check, or guard, on a spoiled input, where it must fail or act |
