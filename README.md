@@ -97,8 +97,9 @@ Since run m5:
   Run k3, the same ECO on run m5 with held routing: 626 cells changed
   beyond the twins, held routing in two passes (the second released 12
   held nets) to no router violation, eco-check passes, setup 25.0 ps short
-  at SS and 87 slew misses by the round's own report; its sign-off was
-  still running at this commit.
+  at SS and 87 slew misses by the round's own report; its partial
+  sign-off (`make signoff-eco`) is in the record of run k1, section Run k3:
+  the same ECO with held routing.
 - Run m12 adds a fourth round to run m11's ECO (commits `f1a8e9f` and
   `de2597a`; record: Run m12: run m11's fourth ECO round, clock feeds and
   routing markers). Clock feeds over 288 ps at SS now get a repeater of
@@ -126,7 +127,7 @@ Since run m5:
   m11's figures. `make macro-clock` on run m11's final database: 1,158 hold
   buffers at the 1,842 macro inputs (0.63 a pin), 380 of them at
   `u_meas_4` and 202 at the upper solver's basis SRAM, whose clock leads
-  are the smallest (61.7 and 31.6 ps).
+  are among the smallest (61.7 and 31.6 ps).
 
 The RTL was frozen at commit `1fd1ab6`, with the outline of its synthesis:
 332.59 x 220.32 um die (1.510:1), sized for 52% utilization from 19,390.5 um2
