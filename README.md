@@ -148,8 +148,9 @@ Closed:
   three random starts and from all ones (sign-off's `gatesim`).
 - Mutation testing passes its bars, and coverage is 99.4% of lines and 97.2% of
   branches (sign-off of commit `a015b4d`; `mutants` and `coverage` pass again in
-  run m4's sign-off). CI runs both; CI passed on the landing of commit
-  `d02141d` (1,208 s) with coverage in it.
+  run m4's sign-off; both pass again in run m12's sign-off). CI runs both;
+  `.ci/run` passed on a clean clone of commit `d786f74` with an empty HOME
+  (about 23 minutes).
 - A routed full-size database and its GDS, rebuilt from a clean checkout by
   `make signoff` (run m4), with the ECO. On it sign-off's `design`, `bench`,
   `coverage`, `mutants`, `size`, `placement`, `structure`, `equiv` (the final
