@@ -424,8 +424,10 @@ banned cells were SLVT scan flops that the flow now bars anyway, and to a
 routed database with held routing (run k3: 626 cells changed beyond the
 swaps, setup 25.0 ps short at SS by the ECO's own report, not signed off).
 On run m11's final database the ECO (run k4) swaps 329 SLVT scan flops for
-their LVT twins and inserts 3 clock feed repeaters before its repairs; it
-had not finished when these notes were last written.
+their LVT twins and inserts 3 clock feed repeaters before its repairs, and
+before routing had changed 1,372 of 147,830 cells (0.93%, the swaps
+included) with setup +0.2 ps at SS and hold +5.2 ps at FF by its own report;
+it had not finished routing when these notes were last written.
 
 .. list-table::
    :header-rows: 1

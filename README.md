@@ -225,7 +225,12 @@ m11's final database, the best routed one, unless another run is named):
   database; see its record). `make signoff` from a clean checkout was not
   run this session.
 - The kit-update ECO on run m11's final database (run k4) was started
-  with this commit's scripts and had not finished when this commit landed;
+  with the scripts of `de2597a` and had not finished when this commit
+  landed: before routing it had swapped 329 SLVT scan flops for their
+  twins, inserted 3 clock feed repeaters and changed 1,372 of 147,830
+  cells in all (0.93%, the swaps included), with setup +0.2 ps at SS and
+  hold +5.2 ps at FF by its own report; its held routing's first pass left
+  50 violations and its second pass was running;
   no ECO database has been signed off, the ECO's views have not been built,
   and release 1.0 has not been made.
 
