@@ -47,7 +47,12 @@ GLOBAL_HASH    := $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
 DETAIL_HASH    := $(call content_hash,$(GLOBAL_HASH),/dev/null)
 CTS_HASH       := $(call content_hash,$(DETAIL_HASH),$(CTS_INPUTS))
 ROUTE_HASH     := $(call content_hash,$(CTS_HASH),$(ROUTE_INPUTS))
-ECO_HASH       := $(call content_hash,$(ROUTE_HASH),$(ECO_INPUTS))
+# Detailed routing and the final stage's ECO rounds run on ROUTE_THREADS
+# threads (the stages before them on 8). Their stamps carry the count, so a
+# run on another count is a new run rather than a resumed one.
+ROUTE_THREADS  ?= 14
+DRT_HASH       := $(call content_hash,$(ROUTE_HASH) ROUTE_THREADS=$(ROUTE_THREADS),/dev/null)
+ECO_HASH       := $(call content_hash,$(DRT_HASH),$(ECO_INPUTS))
 
 SYNTH_STAMP     := $(STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -55,8 +60,8 @@ GLOBAL_STAMP    := $(STAMPS)/global_place.$(GLOBAL_HASH)
 DETAIL_STAMP    := $(STAMPS)/detail_place.$(DETAIL_HASH)
 CTS_STAMP       := $(STAMPS)/cts.$(CTS_HASH)
 GRT_STAMP       := $(STAMPS)/global_route.$(ROUTE_HASH)
-ROUTE_STAMP     := $(STAMPS)/route.$(ROUTE_HASH)
-FINAL_STAMP     := $(STAMPS)/final.$(ROUTE_HASH)
+ROUTE_STAMP     := $(STAMPS)/route.$(DRT_HASH)
+FINAL_STAMP     := $(STAMPS)/final.$(DRT_HASH)
 ECO_STAMP       := $(STAMPS)/eco.$(ECO_HASH)
 
 .PHONY: signoff-frozen signoff-eco lane-proof lane-proof-selftest synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock clock-pins picture scan-restitch-selftest port-buffers-selftest eco-names-selftest eco-held-selftest
@@ -120,14 +125,17 @@ $(GRT_STAMP): | $(CTS_STAMP)
 # gives freed pages back after two seconds, the resident size follows what is
 # in use, and falls to a few GB between the router's batches of workers: run
 # m11 peaked at 42.6 GB (run m5: 47.8 GB) and held 2.9 GB after its first
-# iteration. The peak itself, one batch's working data on 8 threads, stays.
+# iteration. The peak itself, one batch's working data, stays: a batch has a
+# fixed number of workers whatever the thread count (run m5's record), so
+# the count sets the time rather than the peak. Run m14 is the first to
+# route on 14 threads (ROUTE_THREADS), where runs m11 and m13 used 8.
 # The routing and ECO stages run with it; a missing library stops them.
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 WITH_JEMALLOC = test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }; \
   LD_PRELOAD=$(JEMALLOC) MALLOC_CONF="background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0"
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.*
-	$(WITH_JEMALLOC) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(OUT)/route.odb
 	touch $@
 
@@ -161,7 +169,7 @@ $(ECO_STAMP): | $(FINAL_STAMP)
 	round=$(ECO_FROM_ROUND); start=$(RESULTS)/6_final.odb; \
 	if [ $$round -gt 1 ]; then start=$(RESULTS)/6_eco_timing_$$((round - 1)).odb; test -f $$start || exit 1; fi; \
 	while [ $$round -le $(ECO_ROUNDS) ]; do \
-	  $(WITH_JEMALLOC) $(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$$round \
+	  $(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$$round \
 	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) AOA_ODB=$$start AOA_OUT=$(RESULTS)/6_eco_timing_$$round.odb || exit 1; \
 	  start=$(RESULTS)/6_eco_timing_$$round.odb; \
 	  if grep -q "FLW-1058" $(LOGS)/eco_timing_$$round.log; then break; fi; \
