@@ -414,13 +414,144 @@ proc aoa_macro::settle {rounds} {
   }
 }
 
+# The feeds' own estimate misses where the wire is long: on run m13 the
+# tap and one repeater that fed u_meas_4 over 104 um took 41 and 56 ps
+# where the feed counts 25 each, and the macro buffer behind them 59 ps, so
+# that macro led its registers by 47.9 ps against its 100 ps target, and
+# took 390 hold buffers at its pins at global route. Each round here
+# measures every macro's lead and corrects it without moving the feed's
+# wires: a macro clocked too early gets small trim buffers beside its
+# buffer; one clocked too late loses them, or, with none left, its tap
+# takes its input one tree level higher and moves beside that level's
+# driver.
+proc aoa_macro::trim_before {buffer count} {
+  variable trim_cell
+  variable created
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  lassign [$buffer getLocation] bx by
+  for {set i 0} {$i < $count} {incr i} {
+    incr created
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $trim_cell] "clock_macro_trim_$created"]
+    set out [odb::dbNet_create $block "clock_macro_trim_net_$created"]
+    $out setSigType CLOCK
+    [$trim findITerm A] connect $net
+    [$trim findITerm Y] connect $out
+    $trim setLocation [expr {$bx - 1000 * ($i + 1)}] [expr {$by + 1000}]
+    $trim setPlacementStatus PLACED
+    set net $out
+  }
+  $input connect $net
+}
+
+proc aoa_macro::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Removes up to COUNT small trims right before the macro's buffer; returns
+# how many it removed.
+proc aoa_macro::untrim_before {buffer count} {
+  variable trim_cell
+  set input [$buffer findITerm A]
+  set removed 0
+  while {$removed < $count} {
+    set net [$input getNet]
+    if {![string match clock_macro_trim_net* [$net getName]]} {
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ne $trim_cell} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    incr removed
+  }
+  return $removed
+}
+
+# The chain's tap takes its input one tree level higher (past balancing
+# chains) and stands beside that level's driver. Returns 0 at the root.
+proc aoa_macro::climb {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  set tap NULL
+  while {[string match clock_macro_trim_net* [$net getName]]} {
+    set tap [net_driver $net]
+    set net [[$tap findITerm A] getNet]
+  }
+  if {$tap eq "NULL"} {
+    return 0
+  }
+  set up [parent_net $net]
+  while {$up ne $net && [string match clock_balance_net_* [$up getName]]} {
+    set net $up
+    set up [parent_net $net]
+  }
+  if {$up eq $net} {
+    return 0
+  }
+  set input [$tap findITerm A]
+  $input disconnect
+  $input connect $up
+  set driver [net_driver $up]
+  if {$driver ne "NULL"} {
+    lassign [$driver getLocation] x y
+    $tap setLocation $x $y
+  }
+  return 1
+}
+
+proc aoa_macro::tune {rounds} {
+  variable trim_step
+  foreach round [lrange {1 2 3 4 5 6} 0 [expr {$rounds - 1}]] {
+    set changed 0
+    foreach entry $::aoa_macro_entries {
+      lassign $entry macro buffer leaf registers
+      lassign [dict get $::aoa_macro_targets [$macro getName]] slack target
+      set lead [expr {[mean_arrival $registers] - [pin_arrival "[$macro getName]/clk"]}]
+      set error [expr {$lead - $target}]
+      if {abs($error) <= 10.0} {
+        continue
+      }
+      set count [expr {max(1, int(round(abs($error) / $trim_step)))}]
+      if {$error > 0} {
+        trim_before $buffer $count
+      } elseif {[untrim_before $buffer $count] == 0 && ![climb $buffer]} {
+        continue
+      }
+      incr changed
+    }
+    utl::info FLW 930 "Clock: macro lead round $round, $changed macros corrected"
+    if {$changed == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+namespace eval aoa_macro {
+  # A small trim beside the macro's buffer, at SS on placement estimates
+  variable trim_step 20.0
+}
+
 # The register trees are balanced once more after the feeds, and the feeds
-# settled again.
+# settled again, then each macro's lead is corrected by measurement.
 aoa_macro::settle 3
 aoa_balance::run {clk ring_clk}
 detailed_placement
 estimate_parasitics -placement
 aoa_macro::settle 2
+aoa_macro::tune 5
 puts [format "%-52s %8s %8s %8s  %s" macro "slack ps" "target" "lead ps" feed]
 foreach entry $::aoa_macro_entries {
   lassign $entry macro buffer leaf registers

@@ -441,3 +441,16 @@ this folder.
      - 8,812 in the database (62 inserted after the tree, 905 at global route)
      -
      - Run m13: the flow from an empty build folder, with feed repeaters
+   * - c1
+     - tree stage of this row's commit (macro leads corrected by measurement) on run m14's placement
+     - tree stage and global routing with its repairs (trial)
+     - -15.4
+     - -0.083
+     - met (15 ps margin)
+     - 0
+     -
+     -
+     - 521.0 to 572.2 / 236.0 to 266.1
+     - 746 hold buffers at global route; 104 at the macro inputs (run m13: 1,128)
+     -
+     - Run c1: macro clock leads set by measurement at the tree stage
