@@ -1,0 +1,128 @@
+=====================================================================
+Run m14: run m13's flow again, routed on 14 threads
+=====================================================================
+
+Run m14 is ``make final`` of commit ``a56d3d5`` in the project's own
+checkout, from an empty build folder on a build machine laid anew: run
+m13's build folder, which had reached the last iteration of detailed
+routing, was not on it. Its stages up to global routing are run m13's
+(commit ``e7d4c70``, the same stage hashes), on 8 threads. Commit
+``a56d3d5`` changes one thing: detailed routing and the final stage's ECO
+rounds run on 14 threads (``ROUTE_THREADS``), since run m13's detailed
+routing alone took about four hours on 8.
+
+Stages up to global routing
+===========================
+
+Synthesis to global routing took 1 h 31 min. Every figure that run m13's
+record gives for these stages came out the same: macro leads of 47.9 to
+143.7 ps at the tree stage, 603 slew misses and 894 buffers in 529 nets
+in the electrical repair at global route, setup -86.3 ps before the repair
+and -14.1 ps after it (6 endpoints, TNS -0.071 ns, run m9's path
+``u_solver_hi.u_gram_schmidt.g_projection[2].sum_i[28]``), 953 hold
+endpoints and 905 hold buffers, no overflow, and a median register shift of
+18.4 ps from the tree stage with none beyond 20 ps.
+
+Run m13's record says that the hold pass at global route stood on one
+endpoint. Its log, read again here, shows the worst hold endpoint
+(``u_solver_lo.u_gram_schmidt.g_vector[4].word[46]/SI``, 10.2 ps against
+the 15 ps margin) unchanged from about the 60th to the 950th iteration
+while the pass inserted some 850 buffers; which endpoints those buffers
+served was not traced. The setup and hold repair at global route took
+22 minutes of the stage's 48, the electrical repair 12 and pin access 8.5.
+
+Detailed routing
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations, run m14 (14 threads)
+     - 44,304
+     - 5,136
+     - 3,371
+     - 87
+     - 8
+     - 8
+     - 0
+   * - Violations, run m13 (8 threads)
+     - 44,304
+     - 5,136
+     - 3,371
+     - 87
+     - 8
+     - 8
+     - (lost)
+   * - Time, run m14
+     - 40 min
+     - 51 min
+     - 32 min
+     - 18 min
+     - 6 min
+     - 3 min
+     - 14 min
+   * - Time, run m13
+     - 59 min
+     - 82 min
+     - 54 min
+     - 30 min
+     - 6 min
+     - 3 min
+     -
+
+Detailed routing ended with no violation after 2 h 45 min, pin access
+included (run m11: 3 h 10 min on 8 threads). Each iteration gave run m13's
+count exactly, so the router's result does not depend on the thread count
+here, and the first four iterations took 32 to 40% less time. The router's
+own peak was 44.2 GB (run m13: 44.6 GB on 8 threads); between batches of
+workers the resident size fell to 2.4 to 9 GB. The peak did not move with
+the thread count, as run m5's record expected (a batch has a fixed number
+of workers). The machine's swap held 2.7 GB while run c1's global routing
+ran beside the first iterations.
+
+Final stage and ECO
+===================
+
+The final stage's report and GDS took 11 minutes. The first ECO round's
+opening report (parasitics extracted from the routed database, SS and FF,
+both modes):
+
+.. code-block:: text
+
+   ECO slack, start, func SS: setup -12.7 ps (13 ends, -26 ps), hold 3.5 ps (0 ends, 0 ps)
+   ECO slack, start, func FF: setup 222.0 ps (0 ends, 0 ps), hold 4.9 ps (0 ends, 0 ps)
+   ECO slack, start, shift SS: ... hold 3.5 ps (0 ends, 0 ps), removal -55.3 ps (4 ends, -133 ps)
+   ECO slack, start, shift FF: ... hold 2.6 ps (0 ends, 0 ps), removal -36.2 ps (4 ends, -101 ps)
+   ECO electrical, start: 54 pins over their slew limit, 0 over their capacitance limit
+
+Run m11's routed database had 258 pins over the slew limit at this point;
+the repeaters on long macro clock feeds and the 10% slew margin at global
+route (commit ``e7d4c70``) leave 54. Setup (-12.7 ps against -12.2) and
+removal (-55.3 ps against -53.0) are as in run m11.
+
+The first round changed 155 cells (0.10%: 122 added, 33 resized), released
+516 wired nets within 0.05 um of them and routed 817 nets with every other
+net held: 5 violations against two held nets after 14 minutes, which the
+second pass released, then none after another 14 minutes. The router's
+check of the spliced database found 220 corner-spacing markers with a net
+that the round touched (FLW-1085; run m11's final database: 196 after its
+three rounds). The round's report on its routed result:
+
+.. code-block:: text
+
+   ECO slack, routed, func SS: setup 9.3 ps (0 ends, 0 ps), hold 11.9 ps (0 ends, 0 ps)
+   ECO slack, routed, func FF: setup 223.8 ps (0 ends, 0 ps), hold 5.9 ps (0 ends, 0 ps)
+   ECO slack, routed, shift SS: ... hold 11.9 ps (0 ends, 0 ps), removal 12.7 ps (0 ends, 0 ps)
+   ECO slack, routed, shift FF: ... hold 5.9 ps (0 ends, 0 ps), removal -3.7 ps (2 ends, -7 ps)
+   ECO electrical, routed: 4 pins over their slew limit, 0 over their capacitance limit
+
+Run m11's first round left 33 pins over the limit at this point, and its
+final database 19. The second round changed 29 cells (25 added, 4 resized).

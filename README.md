@@ -11,9 +11,9 @@ AXI4-Stream, with the per-beam powers. Tables and controls are loaded over a
 register ring on its own clock. The block is built on ASAP7 for 1.0 GHz, with
 18 SRAM macros, and is closed flat as one level, `dursley_aoa`.
 
-![Routed layout of run m11](runs/m11_layout.png)
+![Routed layout of run m14](runs/m14_layout.png)
 
-The picture shows run m11's routed database before its ECO (`make picture`)
+The picture shows run m14's routed database before its ECO (`make picture`)
 by unit: macros dark grey along the
 south edge (the measurement buffer, purple channels) and the north edge (the
 dictionaries, teal), the lower solver west (Gram-Schmidt red, correlator
@@ -44,19 +44,32 @@ m12, a fourth ECO round on it, is a trial (below). The sign-off of run m5 in
 full (commit `157b432`) was the last with routing, DRC and LVS clean, at
 -11.4 ps of setup.
 
-Run m13 (record: Run m13: the flow from an empty build folder, with feed
-repeaters) runs the flow of commit `e7d4c70` by `make final` in the
-project's own checkout, from an empty build folder on a build machine laid
-anew. The build folders of runs m11, m12 and k4 were not on that machine,
-so their databases are gone and their figures stand as their records give
-them. Run m13 is the third attempt on the `electrical` row: macro clock
-feeds longer than 100 um get repeaters at the tree stage, and the
-electrical repair at global route keeps a 10% slew margin. At global route
-it matches run m9: setup -14.1 ps on run m9's worst path, no overflow, and
-`clk` registers from 522.0 to 571.9 ps. At this commit detailed routing had run
-six of its seven iterations (44,304, 5,136, 3,371, 87, 8 and 8 violations;
-run m11: 44,540, 5,204, 3,109, 58, 19 and 19) and was in its last; the
-final stage, its ECO rounds and sign-off were still to come.
+Run m14 (record: Run m14: run m13's flow again, routed on 14 threads) is
+`make final` of commit `a56d3d5` in the project's own checkout, from an
+empty build folder on a build machine laid anew: run m13's build folder,
+which had reached the last iteration of detailed routing, was lost with the
+machine before its result. Run m14's stages up to global routing give run
+m13's figures exactly (setup -14.1 ps at global route, no overflow, `clk`
+registers from 522.0 to 571.9 ps). Detailed routing on 14 threads ends with
+no violation after 2 h 45 min: the same count as run m13 after each
+iteration, 32 to 40% faster, at a peak of 44.2 GB. Before its ECO the
+routed database misses setup by 12.7 ps (13 endpoints), removal in `shift`
+by 55.3 ps, and the slew limit on 54 pins (run m11: 258), by the ECO's own
+report. The ECO's first round (155 cells) leaves setup +9.3 ps at SS, hold
++5.9 ps at FF, removal -3.7 ps at FF (2 endpoints) and 4 pins over the
+slew limit, and 220 corner-spacing markers from its held routing. At this
+commit its second round was running; the final database, its sign-off and
+the views were still to come, and the build folder is not expected to
+outlast the session.
+
+Run c1 (record: Run c1: macro clock leads set by measurement at the tree
+stage) tries one change to the tree stage, now in the flow: after the feed
+rounds, each macro's lead is measured and corrected with small trims or a
+tap one tree level higher. From run m14's placement to global routing it
+brings the macro leads from 47.9 to 143.7 ps to 92.2 to 109.7 ps, and the
+hold buffers at the 1,842 macro inputs from 1,128 to 104 (none at
+`u_meas_4`, which had 390), with setup at global route 1.3 ps worse
+(-15.4 ps). It has not been routed in detail.
 
 Since run m5:
 
@@ -222,30 +235,37 @@ m11's final database, the best routed one, unless another run is named):
   database (2 at TT, 1 at FF), led by two 250 um macro clock feeds. Run
   m12's fourth round, with repeaters on those feeds and a 10% slew margin,
   leaves 6 at SS (worst 330.7 ps, gate inputs) and none at TT or FF, on a
-  database with more routing markers. Run m13 is the third attempt, before
+  database with more routing markers. The third attempt acts before
   routing (feed repeaters at the tree stage, a 10% slew margin at global
-  route: 894 buffers in 529 nets there); its routed result is not known at this commit.
+  route): on run m14 the routed database has 54 pins over the limit
+  before the ECO (run m11: 258) and 4 after its first round (run m11: 33),
+  by the ECO's own report; no final database of run m14 was signed off.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
   proves them constant); tried again with signoff 1.6d on run m12's final
   netlist: the same 84.
 - Macro hold buffers: 0.63 a macro input on run m11's final database, but
   380 at `u_meas_4` and 202 at the upper solver's basis SRAM, more than one
-  a pin there. At run m13's global route: 1,128 in all, 390 at `u_meas_4`
-  (lead 63.6 ps) and 237 at `u_meas_5`; the upper basis SRAM's lead rose
-  to 98.9 ps and its buffers fell to 56.
+  a pin there; 1,128 at run m13's (and m14's) global route, 390 at
+  `u_meas_4`. The tree stage now corrects each macro's lead by measurement
+  (run c1): 104 at global route, fewer than one a pin at every macro, with
+  102 at `u_meas_2`, whose count does not follow its lead (about 100 in
+  every run since m12; not traced). Not yet routed in detail.
 - Detailed routing peaks at 42.6 GB on 8 threads with jemalloc (run m11),
-  above the 36 GB aimed at; run m13's first iteration peaked at 44.6 GB.
-  The peak comes with the router's batches of workers: the resident size
-  falls to about 5 GB between batches, so a batch on 8 threads holds about
-  40 GB. The flow sets no control on it other than the thread count, and
-  a run with fewer threads was not made.
-- `make signoff` from a clean checkout has not been run. Run m13 runs
-  `make final` of `e7d4c70` from an empty build folder (above); the
-  sign-off of its final database, the ECO and the views are still to come.
-  Run m11 ran in a clone with run m9's stages up to global routing and the
-  ECO scripts of `66d840f`, and run m12 added its fourth round with those
-  of `f1a8e9f`.
+  above the 36 GB aimed at; run m13 peaked at 44.6 GB on 8 threads and run
+  m14 at 44.2 GB on 14. The peak comes with the router's batches of
+  workers, whose size does not follow the thread count: the resident size
+  falls to 2 to 9 GB between batches. The flow sets no control on it; the
+  thread count moves the time, not the peak.
+- `make signoff` from a clean checkout has not been run to its end. On run
+  m14 the flow up to the end of the ECO's first round took 5 h 25 min (synthesis to global
+  route 1 h 31 min, detailed routing 2 h 51 min with fill, final stage 11 min, first
+  ECO round 52 min); with the remaining rounds, sign-off (about an hour on
+  run m3), the kit-update ECO and the views, a clean `make signoff` is
+  longer than one working session of the build machine, whose build folder
+  has not outlasted a session in the last three. Run m11 ran in a clone
+  with run m9's stages up to global routing and the ECO scripts of
+  `66d840f`, and run m12 added its fourth round with those of `f1a8e9f`.
 - The kit-update ECO on run m11's final database (run k4) was started
   with the scripts of `de2597a` and had not finished when the previous
   session closed; its build folder was lost with the machine, so it has
