@@ -125,4 +125,33 @@ three rounds). The round's report on its routed result:
    ECO electrical, routed: 4 pins over their slew limit, 0 over their capacitance limit
 
 Run m11's first round left 33 pins over the limit at this point, and its
-final database 19. The second round changed 29 cells (25 added, 4 resized).
+final database 19.
+
+Sign-off of the first round's database
+======================================
+
+``signoff run --only electrical,slack -j 2`` (signoff 1.6d) on a copy of
+the first round's database (``6_eco_timing_1.odb``, before the rest of the
+stage), with a configuration that differs from the project's only in that
+database's path, beside the second round:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 676 s
+           fail slew/func/SS: 4 pins over; worst _162385_/B1 0.3514 ns (at most 0.32), _229507_/B1 0.3491 ns (at most 0.32)
+           fail slew/shift/SS: 4 pins over; worst _162385_/B1 0.3514 ns (at most 0.32), _229507_/B1 0.3491 ns (at most 0.32)
+   FAIL  slack        44 of 45 items passed, 678 s
+           fail removal/shift/FF: -0.000505 ns (at least 0), rst_n to u_core_reset.stage1$_DFF_PN0_/RESETN; 2 of 4 endpoints miss, by 0.000996 ns in all
+   figures: period_ns=1 setup_slack_ns=0.009292 hold_slack_ns=-0.000505
+
+Sign-off agrees with the round's own report: 4 pins over the slew limit at
+SS in both modes and none at TT or FF (run m11's final database: 19 at SS,
+2 at TT, 1 at FF), setup +9.3 ps, and removal 0.5 ps short at FF in
+``shift`` on two endpoints, which the round's report read as -3.7 ps. The
+second and later rounds exist to mend such remainders.
+
+Second round
+============
+
+The second round changed 29 cells (25 added, 4 resized); its held routing
+routed in 5.5 minutes to no violation.

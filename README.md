@@ -239,7 +239,10 @@ m11's final database, the best routed one, unless another run is named):
   routing (feed repeaters at the tree stage, a 10% slew margin at global
   route): on run m14 the routed database has 54 pins over the limit
   before the ECO (run m11: 258) and 4 after its first round (run m11: 33),
-  by the ECO's own report; no final database of run m14 was signed off.
+  by the ECO's own report. Sign-off's `electrical` and `slack` on that
+  round's database agree: 4 pins at SS (worst 351.4 ps, gate inputs), none
+  at TT or FF, setup +9.3 ps, removal 0.5 ps short at FF. No final
+  database of run m14 was signed off.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
   proves them constant); tried again with signoff 1.6d on run m12's final
