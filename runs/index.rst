@@ -443,15 +443,15 @@ this folder.
      - Run m13: the flow from an empty build folder, with feed repeaters
    * - m14
      - ``a56d3d5``: run m13's flow, detailed routing and ECO rounds on 14 threads
-     - detailed routing to no violation; the final stage's first ECO round (155 cells), second round running at the record's commit
-     - -12.7 routed; +9.3 after the first ECO round (ECO's report)
+     - detailed routing to no violation; the final stage's first two ECO rounds (155 and 29 cells), third running at the record's commit; no final database
+     - -12.7 routed; +9.3 after the first ECO round (sign-off), +10.0 after the second (ECO's report)
      - -0.026 routed
-     - met at FF (+5.9 after the first round); removal in ``shift`` at FF -3.7 (2 endpoints)
+     - +5.9 at FF after the first and second rounds; removal at FF -0.5 after the first (sign-off), +7.2 after the second (ECO's report)
      - 0
      -
      - 157,553 instances at global route
      - 522.0 to 571.9 / 236.0 to 266.1 (global route)
-     - 8,812 at global route, 122 more in the first ECO round
+     - 8,812 at global route, 122 and 25 more in the first two ECO rounds
      - 44.2 GB (14 threads)
      - Run m14: run m13's flow again, routed on 14 threads
    * - c1

@@ -154,4 +154,23 @@ Second round
 ============
 
 The second round changed 29 cells (25 added, 4 resized); its held routing
-routed in 5.5 minutes to no violation.
+routed in 5.5 minutes to no violation, and the router's check of the
+spliced database then found 275 corner-spacing markers with a net that the
+ECO touched (both rounds). Its report on the routed result:
+
+.. code-block:: text
+
+   ECO slack, routed, func SS: setup 10.0 ps (0 ends, 0 ps), hold 12.1 ps (0 ends, 0 ps)
+   ECO slack, routed, func FF: setup 223.7 ps (0 ends, 0 ps), hold 5.9 ps (0 ends, 0 ps)
+   ECO slack, routed, shift SS: ... hold 12.1 ps (0 ends, 0 ps), removal 35.0 ps (0 ends, 0 ps)
+   ECO slack, routed, shift FF: ... hold 5.9 ps (0 ends, 0 ps), removal 7.2 ps (0 ends, 0 ps)
+   ECO electrical, routed: 0 pins over their slew limit, 0 over their capacitance limit
+
+By the ECO's own report, setup, hold, removal and the slew and
+capacitance limits are met after the second round. The third round had
+begun when this record was committed; the stage's final database, its GDS
+and its sign-off were not reached before the build machine's session
+ended, so no final database of run m14 exists beyond this session and the
+second round's figures are not signed off. The corner-spacing markers of
+the held routing (275) are the class of the ``routing`` and ``drc`` rows
+in ``signoff/pending``, unchanged by this run.

@@ -57,10 +57,12 @@ routed database misses setup by 12.7 ps (13 endpoints), removal in `shift`
 by 55.3 ps, and the slew limit on 54 pins (run m11: 258), by the ECO's own
 report. The ECO's first round (155 cells) leaves setup +9.3 ps at SS, hold
 +5.9 ps at FF, removal -3.7 ps at FF (2 endpoints) and 4 pins over the
-slew limit, and 220 corner-spacing markers from its held routing. At this
-commit its second round was running; the final database, its sign-off and
-the views were still to come, and the build folder is not expected to
-outlast the session.
+slew limit, and 220 corner-spacing markers from its held routing; after
+the second round (29 cells) the ECO's report reads setup +10.0 ps, hold
++5.9 ps and removal +7.2 ps at FF, and no pin over the slew limit, with 275
+corner-spacing markers. The third round had begun at this commit; the
+final database, its sign-off and the views were not reached in the
+session, and the build folder is not expected to outlast it.
 
 Run c1 (record: Run c1: macro clock leads set by measurement at the tree
 stage) tries one change to the tree stage, now in the flow: after the feed
@@ -241,8 +243,9 @@ m11's final database, the best routed one, unless another run is named):
   before the ECO (run m11: 258) and 4 after its first round (run m11: 33),
   by the ECO's own report. Sign-off's `electrical` and `slack` on that
   round's database agree: 4 pins at SS (worst 351.4 ps, gate inputs), none
-  at TT or FF, setup +9.3 ps, removal 0.5 ps short at FF. No final
-  database of run m14 was signed off.
+  at TT or FF, setup +9.3 ps, removal 0.5 ps short at FF. After the second
+  round the ECO's report has no pin over the limit; that database was not
+  signed off, nor was a final database of run m14.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
   proves them constant); tried again with signoff 1.6d on run m12's final
