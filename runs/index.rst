@@ -451,7 +451,7 @@ this folder.
      -
      - 157,553 instances at global route
      - 522.0 to 571.9 / 236.0 to 266.1 (global route)
-     - 8,812 at global route, 122 and 25 more in the first two ECO rounds
+     - 8,812 at global route (the first two ECO rounds added 122 and 25 cells, buffers of all their repairs)
      - 44.2 GB (14 threads)
      - Run m14: run m13's flow again, routed on 14 threads
    * - c1
