@@ -132,5 +132,14 @@ Run c1 stops at global routing: it has no detailed route, no ECO and no
 sign-off, and its setup is 1.3 ps worse than run m14's at global route
 (three more endpoints). Its global-route stage took longer than run m14's
 (repair 32 minutes against 22) because it ran beside run m14's detailed
-routing on 14 threads. The change is in the flow from the commit that adds
-this record, so the next run from an empty build folder routes it in full.
+routing on 14 threads.
+
+The change was in the flow from the commit that adds this record
+(``3d74c07``) until it was taken out again, with the tree stage's script
+restored byte for byte to that of commit ``a56d3d5``. The frozen block is
+run m14's database, built by the flow of ``a56d3d5``, and the kit-update
+ECO starts from the database that ``make`` rebuilds from the frozen
+scripts: with the change in, ``make`` would build a tree that no run has
+routed, and the stamps of run m14's build would no longer match. The
+change can be taken up again from commit ``3d74c07`` with a run routed in
+full.

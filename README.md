@@ -65,7 +65,8 @@ final database, its sign-off and the views were not reached in the
 session, and the build folder is not expected to outlast it.
 
 Run c1 (record: Run c1: macro clock leads set by measurement at the tree
-stage) tries one change to the tree stage, now in the flow: after the feed
+stage) tries one change to the tree stage (commit `3d74c07`, since taken
+out of the frozen flow, below): after the feed
 rounds, each macro's lead is measured and corrected with small trims or a
 tap one tree level higher. From run m14's placement to global routing it
 brings the macro leads from 47.9 to 143.7 ps to 92.2 to 109.7 ps, and the
@@ -253,8 +254,9 @@ m11's final database, the best routed one, unless another run is named):
 - Macro hold buffers: 0.63 a macro input on run m11's final database, but
   380 at `u_meas_4` and 202 at the upper solver's basis SRAM, more than one
   a pin there; 1,128 at run m13's (and m14's) global route, 390 at
-  `u_meas_4`. The tree stage now corrects each macro's lead by measurement
-  (run c1): 104 at global route, fewer than one a pin at every macro, with
+  `u_meas_4`. A tree stage that corrects each macro's lead by measurement
+  (run c1, commit `3d74c07`, taken out of the frozen flow again) gave 104
+  at global route, fewer than one a pin at every macro, with
   102 at `u_meas_2`, whose count does not follow its lead (about 100 in
   every run since m12; not traced). Not yet routed in detail.
 - Detailed routing peaks at 42.6 GB on 8 threads with jemalloc (run m11),
