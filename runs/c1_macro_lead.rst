@@ -123,7 +123,41 @@ g_projection[2].sum_i[28]``. The macro clock report at global route:
 Every macro now has fewer hold buffers than inputs (the 256x128 memories
 of the measurement buffer have 138 inputs each). ``u_meas_2`` keeps about
 100 hold buffers at a lead of 110 ps in every run since run m12 (98 in run
-m13): its cause is not the lead, and was not traced here.
+m13). The first reading of this record, that the cause was not the lead,
+was wrong; the trace below finds it in how the lead is measured.
+
+Cause of the hold buffers at ``u_meas_2``
+=========================================
+
+Traced afterwards on run c1's global-route database, on placement
+estimates (as ``make macro-clock`` reads it), with ``report_checks
+-path_delay min`` to ``u_meas_2``'s and ``u_meas_3``'s ``wd_in[0]``, and
+the clock arrival at every register behind each macro's inputs:
+
+.. code-block:: text
+
+   u_meas_2/wd_in[0], SS: launch register CLK 482.1 ps (early), macro clk 442.2 ps (late), slack 96.0 ps
+   u_meas_2/wd_in[0], FF: launch register CLK 309.1 ps (early), macro clk 273.3 ps (late), slack 36.1 ps
+                          with one hold buffer (13.4 ps) in the path
+   u_meas_3/wd_in[0], FF: launch register CLK 306.8 ps (early), macro clk 254.8 ps (late), slack 60.6 ps
+                          with no hold buffer
+   u_meas_2: late arrival at the input registers 540 to 579 ps (137 pins), macro clk 442.2 ps
+
+The lead that the tree stage sets and the report prints is the registers'
+late arrival less the macro's late arrival. A hold check launches on the
+early arrival: the constraints' derates (0.95 early, 1.05 late) and a clock
+path that parts from the registers' at the clock port (the macro's feed
+runs from its own root buffers, so the pessimism removal gives back almost
+nothing) take about a tenth of each path's latency from the lead. At
+``u_meas_2`` the 110 ps lead leaves 40 ps at SS and 23 ps at FF before the
+hold buffer, below the repair's margin with the fast corner's hold time of
+50 ps and 8 ps of uncertainty; at ``u_meas_3`` (lead 127 ps) 60 ps stays at
+FF. The measurement buffer's write data reach the macro through one
+inverter, so no data delay makes up for it. Among the measurement buffer's
+macros, those at 125.7 ps (``u_meas_6``, 2 buffers) and above need none.
+The target of 100 ps therefore falls short for these macros by about 25 ps;
+a correction that measures the lead as the hold check does (early
+registers against the late macro clock) would set it. Not tried in a run.
 
 What was not done
 =================

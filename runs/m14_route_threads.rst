@@ -168,9 +168,102 @@ ECO touched (both rounds). Its report on the routed result:
 
 By the ECO's own report, setup, hold, removal and the slew and
 capacitance limits are met after the second round. The third round had
-begun when this record was committed; the stage's final database, its GDS
-and its sign-off were not reached before the build machine's session
-ended, so no final database of run m14 exists beyond this session and the
-second round's figures are not signed off. The corner-spacing markers of
-the held routing (275) are the class of the ``routing`` and ``drc`` rows
-in ``signoff/pending``, unchanged by this run.
+begun when this record was first committed, and was stopped with the
+session. The build folder outlasted it (the build machine was not laid
+anew this time), so the stage was resumed from the second round's
+database, in the run's own checkout at ``a56d3d5``, with ``make final
+ECO_FROM_ROUND=3``.
+
+Third round and final database
+==============================
+
+The third round (9 min 22 s in all, with the name repair, DEF and GDS)
+found nothing to repair and kept the routing (FLW-1058):
+
+.. code-block:: text
+
+   ECO slack, start, func SS: setup 10.0 ps (0 ends, 0 ps), hold 12.1 ps (0 ends, 0 ps)
+   ECO slack, start, func FF: setup 224.4 ps (0 ends, 0 ps), hold 5.9 ps (0 ends, 0 ps)
+   ECO slack, start, shift FF: ... hold 5.9 ps (0 ends, 0 ps), removal 7.9 ps (0 ends, 0 ps)
+   ECO electrical, start: 0 pins over their slew limit, 0 over their capacitance limit
+   [INFO FLW-1058] ECO: no cell changed, routing kept
+
+The second round's database, renamed, is the stage's final database
+(``build/dursley_aoa/final.odb``) and the frozen block: the flow of
+``a56d3d5`` is the frozen flow (the tree-stage change of run c1 was taken
+out again for this reason; record of run c1).
+
+Sign-off of the final database
+==============================
+
+``make signoff-frozen`` in the run's checkout (signoff 1.6d, ``signoff run
+--record`` beside the project's own checks; 1 h 3 min, at most 14.1 GB
+for the make and its children):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1353 s
+           fail pending/slew/*: nothing fails under the pending row dursley_aoa:electrical:slew/*: remove the row
+   PASS  slack        45 of 45 items passed, 1363 s
+   PASS  clocks       16 of 16 items passed, 2799 s
+   PASS  lvs           7 of 7 items passed, 579 s
+   OPEN  rtl           5 of 6 items passed, 2317 s
+           fail registers: 84 of 25074 registers' next states differ from the RTL: ...corr_i[25] ...
+   OPEN  drc           3 of 5 items passed, 2487 s
+           fail rule/M2.S.6: 21 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 52 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   OPEN  routing       5 of 8 items passed, 3777 s
+           fail rules/Corner_Spacing/M2: 85 ...
+           fail rules/Corner_Spacing/M3: 184 ...
+           fail rules/Corner_Spacing/M4: 4 ...
+   SIGNOFF FAIL dursley_aoa (not signed off): 23 passed; failed: electrical; open: rtl, routing, drc; ...
+   figures: ... setup_slack_ns=0.010048 hold_slack_ns=0.006443 power_mw=105.86 ...
+
+   Final check: 0 failures
+   Floorplan check: 0 failures
+   FOUR STATE PASSED: 5 control outputs known from the release on, 2 node reads known
+   SCAN SHIFT PASSED: 16 chains, 3200 shift cycles
+
+Every pin meets the slew and capacitance limits at SS, TT and FF in both
+modes; the only ``electrical`` failure is the pending row, which has
+nothing left to excuse and is removed. The other checks that ran,
+``design``, ``crossings``, ``equiv``, ``coverage``, ``grid``, ``parasitics``,
+``corners``, ``gatesim``, ``macros``, ``power``, ``mutants``, ``ir``,
+``exceptions``, ``constrained``, ``sdc`` and ``goals``, pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run m11, final database
+     - Run m14, final database
+   * - Setup / hold, worst of SS, TT and FF in both modes
+     - met / met
+     - +10.0 ps / +6.4 ps
+   * - Pins over the slew limit at SS / TT / FF
+     - 19 / 2 / 1
+     - 0 / 0 / 0
+   * - ``routing``: corner-spacing markers
+     - 194
+     - 273 (85 M2, 184 M3, 4 M4)
+   * - ``drc``: M2.S.6 / M3.S.6 in 157 windows
+     - 17 / 38
+     - 21 / 52
+   * - ``rtl``: registers without a partner
+     - 84
+     - 84
+   * - Power
+     - 105.8 mW
+     - 105.9 mW
+
+The electrical class is closed on run m14 by the third attempt of its
+pending row (repeaters on long macro clock feeds at the tree stage and a
+10% slew margin at global route, commit ``e7d4c70``). The corner-spacing
+markers of the held ECO routing are the class of the ``routing`` and
+``drc`` rows in ``signoff/pending``: more than run m11's, although two
+rounds here changed 184 cells against run m11's 194 in three; what makes
+the difference was not traced. ``make macro-clock`` on the final database
+counts 1,128 hold buffers at the 1,842 macro inputs (0.61 a pin), 390 of
+them at ``u_meas_4`` (lead 63.6 ps), 237 at ``u_meas_5``, 143 at
+``u_meas_6`` and 109 at ``u_meas_7``: more than one a pin at ``u_meas_4``,
+``u_meas_5`` and ``u_meas_6``, whose 138 inputs each are the bar.

@@ -2,17 +2,17 @@ name,figure,value
 dursley_aoa,bench_lanes,6
 dursley_aoa,bench_occasion_cycles,387174
 dursley_aoa,bench_pair_cycles,6045
-dursley_aoa,cell_area_um2,23491.6
+dursley_aoa,cell_area_um2,23579.5
 dursley_aoa,core_area_um2,71092.1
 dursley_aoa,die_area_um2,73275.3
 dursley_aoa,excepted_endpoints,448
 dursley_aoa,exceptions,18
-dursley_aoa,hold_slack_ns,0.003883
+dursley_aoa,hold_slack_ns,0.006443
 dursley_aoa,max_delays_ns,1
 dursley_aoa,occasion_cycles_beyond_sweeps,37648.7
 dursley_aoa,period_ns,1
-dursley_aoa,power_mw,105.849
-dursley_aoa,setup_slack_ns,0.008508
+dursley_aoa,power_mw,105.858
+dursley_aoa,setup_slack_ns,0.010048
 dursley_aoa,synth_cells,134832
 dursley_aoa,timed_endpoints,102308
-dursley_aoa,wire_length_um,1.01793e+06
+dursley_aoa,wire_length_um,1.01614e+06
