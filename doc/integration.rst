@@ -10,15 +10,23 @@ edge. Its clock, reset and scan pins are on the south edge. The top routes over
 the block only on the M7 tracks that the block keeps free for it, and feeds the
 block's supplies through its M9 pins.
 
-These notes give what the top needs from the block. The figures come from the
-final database of run m11 (record: Run m11: run m9 routed in detail, and its
-ECO), whose views were built with ``make -f flow/views.mk`` at commit
-``6cab4a0`` (views and ``views-compare``, 4 threads). Run m11 is not signed
-off: sign-off passes its timing at every corner in both modes and its clock
-checks, and fails on 19 slew misses and on corner-spacing markers that the
-held ECO routing left (the README, section Status). The block will be handed
-over again from the ECO's database on the updated kit (section Late kit update
-and ECO).
+These notes give what the top needs from the block. The figures come from
+run m14's final database, which is the frozen block (record: Run m14: run
+m13's flow again, routed on 14 threads, sections Third round and final
+database and Sign-off of the final database). Run m14 is ``make final`` of
+commit ``a56d3d5`` from an empty build folder, and its views were built with
+``make views views-compare VIEWS_THREADS=4`` in the project's checkout.
+Sign-off (signoff 1.6d, ``make signoff-frozen``) passes its timing at SS, TT
+and FF in both modes, with +10.0 ps of setup slack and +6.4 ps of hold slack
+at worst. It also passes the clock, LVS, equivalence, gate-level simulation,
+IR and power checks and the project's own checks, and finds no pin over its
+slew limit at SS, TT or FF. The block is not signed off, because three checks
+stay open in ``signoff/pending`` (the README, section Status). The ``rtl``
+check cannot match 84 constant correlator bits, which is a limitation of the
+check. The ``routing`` and ``drc`` checks find the corner-spacing markers that
+the held ECO routing left (273 markers, and 21 M2.S.6 and 52 M3.S.6
+violations). The block will also be handed over from the ECO's database on
+the updated kit (section Late kit update and ECO).
 
 
 Hand-off views
@@ -32,8 +40,9 @@ session the fast model takes the slow corner's clock-to-output (sign-off's
 closing notes, section asap7 at 20,000 cells and more). The models are written
 in the functional mode from the constraints without the inputs' driving cell,
 since the model writer would add that cell to every arc of the clock ports. The
-table lists the views of run m11's final database, which took 8 min 38 s on 4
-threads.
+table lists the views of run m14's final database. ``make views`` and ``make
+views-compare`` took 17 min 33 s together for them on 4 threads, beside other
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +52,7 @@ threads.
      - Size
      - Contents
    * - ``dursley_aoa.gds``
-     - 212.4 MB
+     - 212.8 MB
      - The routed block, as streamed by the flow
    * - ``dursley_aoa.lef``
      - 0.2 MB
@@ -55,12 +64,12 @@ threads.
        and 153 hold arcs on the inputs, 150 clock-to-output arcs, and the
        latency of each clock from its pin
    * - ``dursley_aoa.v``
-     - 20.3 MB
-     - Netlist, 147,848 instances with the 18 macros, without the 219,659
-       fill, tap and decap cells
+     - 20.4 MB
+     - Netlist, 148,353 instances with the 18 macros, without the 219,450
+       physical-only fill, tap and decap cells
    * - ``dursley_aoa_slow.spef``, ``dursley_aoa_fast.spef``
-     - 250.9 MB each
-     - Parasitics of 148,071 nets, extracted with the platform's rules, which
+     - 251.2 MB each
+     - Parasitics of 148,576 nets, extracted with the platform's rules, which
        sign-off's extraction also reads. The rules hold one process corner,
        so both files are the same.
    * - ``dursley_aoa_func.sdc``, ``dursley_aoa_shift.sdc``
@@ -72,7 +81,7 @@ threads.
 Read in OpenSTA on their own, the netlist, the slow SPEF and the ``func``
 constraints of run m4's views gave run m4's sign-off figures at SS (setup WNS
 -307.75 ps, TNS -32.03 ns, worst hold -48.01 ps); that comparison was not
-repeated on run m11's views. The models list VDD and VSS as plain inputs
+repeated on run m14's views. The models list VDD and VSS as plain inputs
 without arcs, and the netlist has no supply ports. The model writer sets the SDC's derates aside, so the models
 carry no on-chip variation (section Port timing).
 
@@ -95,28 +104,28 @@ Clocks
      - 1.000 ns, 10 ns
      - 3% of the period
      - 8 ps
-     - 288 to 505 ps
-     - 178 to 299 ps
+     - 284 to 506 ps
+     - 173 to 296 ps
    * - Ring
      - ``ring_clk``, north, M5
      - 8.000 ns, 10 ns
      - 3% of the period
      - 8 ps
-     - 157 to 205 ps
+     - 157 to 206 ps
      - 98 to 120 ps
 
 The two clocks are asynchronous. Every path between them inside the block ends
 at a two-flop synchronizer or at a FIFO entry that is read behind its
 synchronized pointer, so the top times no path between them through the block.
-The latencies are the timing models' clock-tree arcs (the least of the
-minimum and the most of the maximum arcs over the models' slew index), from
-the pin to the earliest and the latest sink of run m11's final block; the
-earliest sinks are SRAM clock pins, which run ahead of the registers by
+The latencies are the clock-tree arcs of run m14's timing models (the least
+of the minimum and the most of the maximum arcs over the rising and the
+falling edge), from the pin to the earliest and the latest sink of the block.
+The earliest sinks are SRAM clock pins, which run ahead of the registers by
 their lead. The top balances its own tree against them. They must be taken
 from the final views, not from an earlier stage: in run m4 the gated branches
 of the ingress arrived up to 143 ps later once routed than the tree stage had
-estimated, and on run m11 global routing still moved the registers' arrivals
-by 18.6 ps (median) against the tree stage.
+estimated, and on run m14 global routing still moved the registers' arrivals
+by 18.4 ps (median) against the tree stage.
 
 
 Port timing
@@ -155,16 +164,15 @@ every output is loaded with 10 fF there.
      - 30% of the chain's clock period
 
 Every output comes straight from a flop, and no input reaches an output without
-passing a register. On run m11's final database every port meets its budget
-at SS, TT and FF (sign-off's ``slack`` passes in both modes).
+passing a register. On run m14's final database every port meets its budget
+at SS, TT and FF (sign-off's ``slack`` passes all 45 items in both modes).
 
 ``make views-compare`` times the block's own port paths at each corner, with the
-SPEF and the full constraints, and sets them against the models' arcs. It took
-8 min 43 s on 4 threads for run m11's views. The table gives the block's figure
-less the model's, in ps, over each group of ports. A positive setup or hold
-figure means that the block needs more than its model says. A negative figure on
-the earliest output change means that the output can change sooner than the
-model shows.
+SPEF and the full constraints, and sets them against the models' arcs. The
+table gives the block's figure less the model's on run m14's views, in ps, over
+each group of ports. A positive setup or hold figure means that the block needs
+more than its model says. A negative figure on the earliest output change means
+that the output can change sooner than the model shows.
 
 .. list-table::
    :header-rows: 1
@@ -176,63 +184,64 @@ model shows.
      - FF
    * - ``est_*`` inputs
      - setup, hold
-     - -5.9 to +28.5, +52.0 to +66.8
-     - +6.1 to +20.8, +23.7 to +29.1
+     - -5.9 to +26.7, +52.4 to +67.3
+     - +6.1 to +19.6, +24.0 to +29.3
    * - ``rpt_tready``
      - setup, hold
-     - +8.8, +54.2
-     - +16.8, +23.6
+     - +7.1, +55.1
+     - +16.6, +24.1
    * - ``ring_in_*``, ``ring_node_id``
      - setup, hold
-     - -7.1 to +25.0, +17.9 to +40.1
-     - +0.9 to +16.1, +9.6 to +17.1
+     - -7.2 to +22.7, +18.1 to +40.4
+     - +1.0 to +15.4, +9.7 to +17.2
    * - ``scan_in[14:0]``
      - setup, hold
-     - -1.2 to +30.3, +34.7 to +63.6
-     - +7.5 to +17.0, +19.5 to +29.1
+     - -2.2 to +30.6, +34.7 to +64.5
+     - +7.1 to +17.0, +19.6 to +29.6
    * - ``scan_in[15]``
      - setup, hold
-     - +10.8, +29.6
-     - +9.5, +14.5
+     - +10.6, +29.8
+     - +9.5, +14.6
    * - ``est_ready``
      - latest, earliest output change
-     - +60.4, -168.7
-     - +27.2, -117.7
+     - +61.0, -169.5
+     - +27.4, -118.5
    * - ``rpt_*`` outputs
      - latest, earliest output change
-     - +40.1 to +60.7, -114.0 to -28.2
-     - +17.4 to +25.5, -73.1 to -22.7
+     - +40.5 to +61.2, -112.3 to -28.1
+     - +17.7 to +25.8, -71.8 to -22.7
    * - ``ring_out_*``
      - latest, earliest output change
-     - +18.8 to +42.1, -29.4 to -15.7
-     - +6.7 to +17.6, -21.4 to -12.9
+     - +19.1 to +43.8, -27.9 to -15.7
+     - +6.7 to +18.3, -19.3 to -12.9
    * - ``scan_out[14:0]``
      - latest, earliest output change
-     - +58.6 to +69.3, -55.1 to -41.1
-     - +27.0 to +32.4, -40.7 to -31.5
+     - +58.6 to +69.7, -55.3 to -40.7
+     - +26.9 to +32.5, -40.8 to -31.1
    * - ``scan_out[15]``
      - latest, earliest output change
-     - +45.2, -43.7
-     - +22.5, -31.4
+     - +44.6, -42.8
+     - +22.0, -31.1
 
 The same target times the block a second time without the constraints' derates
 and driving cells. Its input figures then equal the models' setup and hold arcs
 to 0.1 ps at both corners, so the models hold the block's paths, and the input
 differences above are the 5% derates and the drivers of the data and clock pins,
-which the models leave out. The latest output changes then come 4.0 to 27.6 ps
+which the models leave out. The latest output changes then come 3.3 to 27.6 ps
 earlier than the models', so those arcs err on the safe side for setup. Two
 differences matter at the top.
 
-- Hold at the inputs. The block needs up to 67 ps (SS) and 29 ps (FF) more hold
-  than its models state.
+- Hold at the inputs. The block needs up to 67.3 ps (SS) and 29.6 ps (FF) more
+  hold than its models state.
 - The earliest output change. A model keeps one delay table for each output
   edge, that of the latest path. ``est_ready``, ``rpt_tvalid`` and
   ``ring_out_valid`` are driven both from their own flop and from the reset
   synchronizer's gate, and the model takes the synchronizer's longer path, so
-  they can change up to 169 ps (``est_ready``, SS) and 118 ps (FF) sooner than
-  the model shows, ``rpt_tvalid`` up to 114 ps (SS) and 73 ps (FF). The scan
-  and ring outputs can change up to 55 ps (SS) and 41 ps (FF) sooner; for the
-  other report outputs the comparison gives only the group's range above.
+  they can change up to 169.5 ps (``est_ready``, SS) and 118.5 ps (FF) sooner
+  than the model shows, ``rpt_tvalid`` up to 112.3 ps (SS) and 71.8 ps (FF).
+  The scan and ring outputs can change up to 55.3 ps (SS) and 40.8 ps (FF)
+  sooner; for the other report outputs the comparison gives only the group's
+  range above.
 
 For hold, the top should therefore either time the block flat from its netlist
 and SPEF, or add the figures above to its hold margins: the earliest-output
@@ -251,10 +260,10 @@ which also gives what a reset of one domain alone does). ``est_ready``,
 falls.
 
 Inside the block each reset is bounded by a ``set_max_delay`` of 1.0 ns from the
-port, with no hold check. In run m11 those paths take 123.2 ps (``rst_n``) and
-110.0 ps (``ring_rst_n``) at SS. The models turn the bound into a setup arc
-against the clock (-293.5 ps for ``rst_n`` against ``clk`` and -90.3 ps for
-``ring_rst_n`` against ``ring_clk`` at SS, -192.6 and -66.0 ps at FF), which
+port, with no hold check. In run m14 those paths take 123.2 ps (``rst_n``) and
+116.6 ps (``ring_rst_n``) at SS. The models turn the bound into a setup arc
+against the clock (-297.1 ps for ``rst_n`` against ``clk`` and -84.1 ps for
+``ring_rst_n`` against ``ring_clk`` at SS, -195.2 and -63.9 ps at FF), which
 does not describe an asynchronous input. The top should set a false path to
 these two pins and time its reset nets as its own asynchronous nets. In the
 ``shift`` mode ``test_mode`` bypasses the reset synchronizers, and the resets
@@ -269,9 +278,9 @@ pin order for the top lists every signal pin with its edge, its place along
 that edge, its layer and its centre in um. It is written from the database by
 ``make pin-order`` into ``constraints/dursley_aoa_pins.csv``, and ``make
 pin-order-check`` fails if the ECO's or the frozen database differs from it in
-any pin; against run m11's final database it found the 309 pins as
-committed. West and east pins are counted from south to north, north and south
-pins from west to east.
+any pin. Against run m14's final database, the frozen one, it found the 309
+pins as committed. West and east pins are counted from south to north, north
+and south pins from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +364,10 @@ so the limit is shared out between the top and the block. We take half, 1.25%
 from its supply down to our M9 pins. On run m11's final database the block's
 own drop, with the M9 pins held ideal, was 1.107% (7.75 mV) on VSS and 0.96%
 (6.73 mV) on VDD, at 105.8 mW from the workload's activity at TT (sign-off's
-``ir`` and ``power``). The block's sign-off still holds
-its grid to the whole 2.5%, so the share is kept by this figure, not by that
-check.
+``ir`` and ``power``). The block's sign-off still holds its grid to the whole
+2.5%, so the share is kept by this figure, not by that check. The figure was
+not repeated on run m14's final database, whose sign-off passes ``ir`` and
+gives 105.9 mW from ``power``.
 
 
 Scan
@@ -385,8 +395,8 @@ from the block's netlist, SPEF and shift constraints. Chain i runs from
 
 The kit's scan flops have only an inverted output, so each flop inverts the
 data passed through it, and a chain of odd length delivers the complement of
-what was shifted in. The scan shift check of run m11's final database shifted
-all 16 chains, 24,415 flops, with no mismatch.
+what was shifted in. The scan shift check of run m14's final database shifted
+all 16 chains, 24,415 flops, through 3,200 shift cycles with no mismatch.
 
 
 Estimates
@@ -398,7 +408,7 @@ every corner, and each figure that rests on them is an estimate:
 
 - the block's internal slack on every path into or out of a macro,
 - the power, of which 86.9 mW of the 105.1 mW was the macros' in run m4 (not
-  split again for run m11's 105.8 mW), and with it the IR drop in section
+  split again for run m14's 105.9 mW), and with it the IR drop in section
   Power,
 - the latency of the clocks where a macro clock pin is the earliest or latest
   sink.

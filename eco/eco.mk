@@ -12,6 +12,7 @@ KIT              ?= $(BUILD)/kit
 KIT_TARGET       ?= kit-update
 
 ECO_CORES   ?= 8
+ECO_SETUP_MARGIN ?= 10
 ECO_OUT     := $(BUILD)/eco
 ECO_WORK    := $(ECO_OUT)/orfs
 ECO_RESULTS := $(ECO_WORK)/results/asap7/dursley_aoa/kit
@@ -29,10 +30,13 @@ $(ECO_START) $(ECO_SYNTH): | $(ECO_START_TARGET)
 
 # The kit's files are known once the kit update has run, so they count as
 # inputs only from the second build on.
+# Setup is repaired with the final stage's margin, because the changed nets
+# are estimated until they are routed. Without it, the kit ECO on run m14
+# read +0.1 ps placed and -0.9 ps routed.
 $(ECO_OUT)/final.odb: $(ECO_START) $(wildcard $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx/*) \
-  eco/kit_eco.tcl flow/eco_round.tcl flow/eco_extract.tcl $(wildcard flow/eco_held/*) | $(KIT_TARGET)
+  eco/eco.mk eco/kit_eco.tcl flow/eco_round.tcl flow/eco_extract.tcl $(wildcard flow/eco_held/*) | $(KIT_TARGET)
 	mkdir -p $(ECO_OUT)
-	$(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco \
+	$(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
 	  AOA_ODB=$(ECO_START) AOA_KIT=$(KIT) AOA_OUT=$@.partial AOA_ECO_STOP=$(ECO_STOP) \
 	  AOA_ECO_REFERENCE=$(abspath $(ECO_START))
 	mv $@.partial $@

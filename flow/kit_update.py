@@ -4,7 +4,6 @@
 import argparse
 import gzip
 import re
-import shutil
 import sys
 from pathlib import Path
 
@@ -83,6 +82,13 @@ def banned_cells(platform):
     return sequential, complex_gates
 
 
+# An unchanged file keeps its date, because make judges the ECO's database
+# by the dates of the kit files
+def write_if_changed(path, text):
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
 # Layer RC for the flow's estimates
 def scale_set_rc(source, target):
     lines, changed = [], []
@@ -95,7 +101,7 @@ def scale_set_rc(source, target):
             line = line[:value.start(1)] + format(new, ".12g") + line[value.end(1):]
             changed.append(f"{'M' + layer[1] if layer else 'wire -' + average[1]}: {value[1]} -> {new:.6g}")
         lines.append(line)
-    target.write_text("# Late kit update: capacitance x1.08 on M1 to M7 and in the wire averages\n" + "\n".join(lines) + "\n")
+    write_if_changed(target, "# Late kit update: capacitance x1.08 on M1 to M7 and in the wire averages\n" + "\n".join(lines) + "\n")
     return changed
 
 
@@ -118,7 +124,7 @@ def scale_rules(source, target):
             line = " ".join([distance, *(format(float(value) * SCALE, ".12g") for value in (coupling, fringe)), resistance])
             scaled[metal] = scaled.get(metal, 0) + sum(float(value) != 0 for value in (coupling, fringe))
         out.append(line)
-    target.write_text("\n".join(out) + "\n")
+    write_if_changed(target, "\n".join(out) + "\n")
     return scaled
 
 
@@ -129,9 +135,7 @@ def main():
     parser.add_argument("--dont-use", default="", help="the project's own DONT_USE_CELLS")
     args = parser.parse_args()
     out = args.out
-    if out.exists():
-        shutil.rmtree(out)
-    (out / "rcx").mkdir(parents=True)
+    (out / "rcx").mkdir(parents=True, exist_ok=True)
 
     sequential, complex_gates = banned_cells(args.platform)
     names = []
@@ -145,8 +149,8 @@ def main():
     print(f"  total: {len(names)}")
     if not all(sequential.values()) or not all(complex_gates.values()):
         sys.exit("kit update: a group of banned cells is empty, so the Liberty was not read as expected")
-    (out / "dont_use.txt").write_text("\n".join(names) + "\n")
-    (out / "dont_use.mk").write_text(f"KIT_DONT_USE := {' '.join(args.dont_use.split() + names)}\n")
+    write_if_changed(out / "dont_use.txt", "\n".join(names) + "\n")
+    write_if_changed(out / "dont_use.mk", f"KIT_DONT_USE := {' '.join(args.dont_use.split() + names)}\n")
 
     print("Layer RC (setRC.tcl), capacitance per um in fF")
     for change in scale_set_rc(args.platform / "setRC.tcl", out / "setRC.tcl"):

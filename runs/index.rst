@@ -443,19 +443,19 @@ this folder.
      - Run m13: the flow from an empty build folder, with feed repeaters
    * - m14
      - ``a56d3d5``: run m13's flow, detailed routing and ECO rounds on 14 threads
-     - detailed routing to no violation; the final stage's first two ECO rounds (155 and 29 cells), third running at the record's commit; no final database
-     - -12.7 routed; +9.3 after the first ECO round (sign-off), +10.0 after the second (ECO's report)
-     - -0.026 routed
-     - +5.9 at FF after the first and second rounds; removal at FF -0.5 after the first (sign-off), +7.2 after the second (ECO's report)
+     - final database, the frozen block: detailed routing to no violation, ECO rounds of 155, 29 and 0 cells (the third resumed in a later session from the second's database), signed off (``make signoff-frozen``): fails only ``rtl`` (84), ``routing`` (273) and ``drc`` (73)
+     - -12.7 routed; +9.3 after the first ECO round (sign-off), +10.0 final (sign-off, worst of SS, TT and FF)
+     - -0.026 routed; 0 final
+     - +6.4 final (sign-off, worst of all corners and modes, removal included)
      - 0
      -
      - 157,553 instances at global route
      - 522.0 to 571.9 / 236.0 to 266.1 (global route)
-     - 8,812 at global route (the first two ECO rounds added 122 and 25 cells, buffers of all their repairs)
+     - 8,812 at global route (the first two ECO rounds added 122 and 25 cells, buffers of all their repairs); 1,128 at the macro inputs of the final database
      - 44.2 GB (14 threads)
      - Run m14: run m13's flow again, routed on 14 threads
    * - c1
-     - tree stage of this row's commit (macro leads corrected by measurement) on run m14's placement
+     - tree stage of this row's commit (macro leads corrected by measurement; taken out of the frozen flow again) on run m14's placement
      - tree stage and global routing with its repairs (trial)
      - -15.4
      - -0.083
