@@ -245,8 +245,9 @@ include flow/views.mk
 # The frozen level: signoff run and the project's own checks of the final
 # database side by side (sign-off's output goes to build/signoff.log and is
 # shown at the end; its figures are written to runs/signoff.csv). Then the
-# kit-update ECO with its own sign-off configuration and checks, and the
-# hand-off views of both databases. Every step runs even when another
+# kit-update ECO with its own sign-off configuration and checks (its figures
+# go to runs/signoff.csv under dursley_aoa_eco), and the hand-off views of
+# both databases. Every step runs even when another
 # fails, and the target fails if any did.
 signoff-frozen: final
 	status=0; \
@@ -261,7 +262,7 @@ signoff-frozen: final
 
 signoff-eco: eco
 	status=0; \
-	signoff run signoff/dursley_aoa_eco.toml --out $(BUILD)/signoff_eco > $(BUILD)/signoff_eco.log 2>&1 & pid=$$!; \
+	signoff run signoff/dursley_aoa_eco.toml --record --out $(BUILD)/signoff_eco > $(BUILD)/signoff_eco.log 2>&1 & pid=$$!; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
 	$(MAKE) --no-print-directory check-final AOA_FINAL_ODB=$(BUILD)/eco/final.odb || status=1; \
 	wait $$pid || status=1; \
