@@ -28,17 +28,45 @@ eco: $(ECO_OUT)/final.gds $(ECO_OUT)/synth.v
 # The frozen flow writes these without a rule of their own.
 $(ECO_START) $(ECO_SYNTH): | $(ECO_START_TARGET)
 
-# The kit's files are known once the kit update has run, so they count as
-# inputs only from the second build on.
 # Setup is repaired with the final stage's margin, because the changed nets
 # are estimated until they are routed. Without it, the kit ECO on run m14
-# read +0.1 ps placed and -0.9 ps routed.
+# read +0.1 ps placed and -0.9 ps routed (run k5).
+# The kit ECO is the first round. Timing rounds on the kit's parasitics then
+# follow, as in the final stage, until one changes no cell (FLW-1058), at
+# most KIT_ECO_ROUNDS in all: with the margin, run k6 still read +10.1 ps
+# placed and -1.9 ps routed on one endpoint. KIT_ECO_FROM_ROUND resumes
+# them: with N above 1, round N starts from round N-1's database.
+KIT_ECO_ROUNDS     ?= 3
+KIT_ECO_FROM_ROUND ?= 1
+KIT_ECO_LOGS       := $(ECO_WORK)/logs/asap7/dursley_aoa/kit
+
+# The kit's files are known once the kit update has run, so they count as
+# inputs only from the second build on.
 $(ECO_OUT)/final.odb: $(ECO_START) $(wildcard $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx/*) \
-  eco/eco.mk eco/kit_eco.tcl flow/eco_round.tcl flow/eco_extract.tcl $(wildcard flow/eco_held/*) | $(KIT_TARGET)
+  eco/eco.mk eco/kit_eco.tcl flow/eco_timing.tcl flow/eco_names.tcl flow/eco_round.tcl flow/eco_extract.tcl \
+  $(wildcard flow/eco_held/*) | $(KIT_TARGET)
 	mkdir -p $(ECO_OUT)
-	$(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
-	  AOA_ODB=$(ECO_START) AOA_KIT=$(KIT) AOA_OUT=$@.partial AOA_ECO_STOP=$(ECO_STOP) \
-	  AOA_ECO_REFERENCE=$(abspath $(ECO_START))
+	if [ $(KIT_ECO_FROM_ROUND) -le 1 ]; then \
+	  $(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+	    AOA_ODB=$(ECO_START) AOA_KIT=$(KIT) AOA_OUT=$(ECO_OUT)/round_1.odb AOA_ECO_STOP=$(ECO_STOP) \
+	    AOA_ECO_REFERENCE=$(abspath $(ECO_START)) || exit 1; \
+	fi; \
+	round=$$(( $(KIT_ECO_FROM_ROUND) > 2 ? $(KIT_ECO_FROM_ROUND) : 2 )); start=$(ECO_OUT)/round_$$((round - 1)).odb; \
+	test -f $$start || exit 1; \
+	if grep -q "FLW-1058" $(KIT_ECO_LOGS)/kit_eco_round_$$((round - 1)).log 2>/dev/null || [ -n "$(ECO_STOP)" ]; then \
+	  round=$$(( $(KIT_ECO_ROUNDS) + 1 )); \
+	fi; \
+	while [ $$round -le $(KIT_ECO_ROUNDS) ]; do \
+	  $(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=kit_eco_round_$$round \
+	    SET_RC_TCL=$(abspath $(KIT)/setRC.tcl) RCX_RULES=$(abspath $(KIT)/rcx/rcx_patterns.rules) \
+	    DONT_USE_CELLS='$(KIT_DONT_USE)' SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+	    AOA_ODB=$$start AOA_OUT=$(ECO_OUT)/round_$$round.odb AOA_ECO_REFERENCE=$(abspath $(ECO_START)) || exit 1; \
+	  start=$(ECO_OUT)/round_$$round.odb; \
+	  if grep -q "FLW-1058" $(KIT_ECO_LOGS)/kit_eco_round_$$round.log; then break; fi; \
+	  if [ $$round -ge $(KIT_ECO_ROUNDS) ]; then echo "Kit ECO: $(KIT_ECO_ROUNDS) rounds, each changed cells"; fi; \
+	  round=$$((round + 1)); \
+	done; \
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_names.tcl RUN_LOG_NAME_STEM=kit_eco_names AOA_ODB=$$start AOA_OUT=$@.partial || exit 1
 	mv $@.partial $@
 
 # The GDS is merged from the ECO's DEF as the flow's final stage merges its own.
