@@ -361,13 +361,12 @@ and has no other way into the grid.
 The chip's limit is 2.5% static drop per rail, and the drops of the levels add,
 so the limit is shared out between the top and the block. We take half, 1.25%
 (8.75 mV of 0.70 V), as the block's share, and leave the other half to the top
-from its supply down to our M9 pins. On run m11's final database the block's
-own drop, with the M9 pins held ideal, was 1.107% (7.75 mV) on VSS and 0.96%
-(6.73 mV) on VDD, at 105.8 mW from the workload's activity at TT (sign-off's
-``ir`` and ``power``). The block's sign-off still holds its grid to the whole
-2.5%, so the share is kept by this figure, not by that check. The figure was
-not repeated on run m14's final database, whose sign-off passes ``ir`` and
-gives 105.9 mW from ``power``.
+from its supply down to our M9 pins. On run m14's final database the block's
+own drop, with the M9 pins held ideal, is 1.108% (7.75 mV) on VSS and 0.961%
+(6.73 mV) on VDD, at 105.9 mW from the workload's activity at TT (sign-off's
+``ir`` and ``power``), and run k6's ECO database gives the same drop at
+106.1 mW. The block's sign-off still holds its grid to the whole 2.5%, so the
+share is kept by this figure, not by that check.
 
 
 Scan
@@ -428,50 +427,55 @@ and the sections Pins and Routing over the block hold for both databases.
 ``make views-eco`` writes the ECO's views with the update's extraction rules,
 and ``make pin-order-check`` compares its pins with the committed order.
 
-The release's ECO database has not been built yet. The scripts were tried on
-run m5's routed database up to global routing (run k1), where the only
-banned cells were SLVT scan flops that the flow now bars anyway, and to a
-routed database with held routing (run k3: 626 cells changed beyond the
-swaps, setup 25.0 ps short at SS by the ECO's own report, not signed off).
-On run m11's final database the ECO (run k4) swaps 329 SLVT scan flops for
-their LVT twins and inserts 3 clock feed repeaters before its repairs, and
-before routing had changed 1,372 of 147,830 cells (0.93%, the swaps
-included) with setup +0.2 ps at SS and hold +5.2 ps at FF by its own report;
-it did not finish routing, and its build folder was lost with the build
-machine, so it has no routed result.
+The release's ECO database is run k6's (record: Runs k5 and k6: kit-update
+ECO on run m14's final database). The frozen database held no banned gate
+but 332 SLVT scan flops, which the frozen flow's repairs had chosen although
+its don't-use list bars them; the ECO swaps each for its LVT twin of the
+same drive, repairs with a 10 ps setup margin, and follows with timing
+rounds on the updated parasitics (two here, of 45 and 7 cells). Its sign-off on
+the updated kit passes timing, the electrical limits and the clock checks,
+and misses the frozen block's ``rtl``, ``routing`` and ``drc`` items, so it
+is not signed off either.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Trial on run m5, to global route (run k1)
-     - ECO database
-   * - Banned instances left
+     - Frozen database (run m14), installed kit
+     - ECO database (run k6), updated kit
+   * - Banned instances
      - 0
-     - 0 (377 swapped)
-     - not yet run
+     - 332 SLVT scan flops
+     - 0 (332 swapped for their twins)
    * - Cells added, resized or moved beyond the swaps
      - 5% of standard cells
-     - 0.42%
-     - not yet run
-   * - Setup at SS, hold at FF
+     -
+     - 516 of 148,335 (0.35%)
+   * - Setup, hold (worst of SS, TT and FF, both modes)
      - 0 ps
-     - -24.8 ps, +5.7 ps (before detailed routing)
-     - not yet run
-   * - Static drop per rail
+     - +10.0 ps, +6.4 ps
+     - +10.1 ps, +7.4 ps
+   * - Static drop per rail, VSS
      - 1.25% (the block's share)
-     - not run
-     - not yet run
+     - 1.108%
+     - 1.108%
+   * - Worst clock-pin slew at TT
+     - 60 ps
+     - 35.8 ps
+     - 41.7 ps
    * - Pin order against the committed file
      - no difference
-     - not run
-     - not yet run
-   * - Timing models against the block's port paths
-     - differences as in section Port timing
-     - not run
-     - not yet run
-   * - Sign-off on the updated kit
+     - 309 pins as committed
+     - 309 pins as committed
+   * - Sign-off
      - SIGNOFF PASS
-     - not run
-     - not yet run
+     - fails ``rtl``, ``routing`` (273), ``drc`` (73)
+     - fails ``rtl``, ``routing`` (1,004), ``drc`` (343)
+
+The ECO's timing models (``make views-eco`` and ``views-compare``) compare
+with the block's paths as the frozen ones do, a few ps apart: the inputs
+need up to 70.0 ps (SS) and 30.7 ps (FF) more hold than the models state,
+and ``est_ready`` can change up to 173.4 ps (SS) and 121.9 ps (FF) sooner
+than its model shows. Section Port timing applies to both sets of views
+with these figures.

@@ -467,3 +467,29 @@ this folder.
      - 746 hold buffers at global route; 104 at the macro inputs (run m13: 1,128)
      -
      - Run c1: macro clock leads set by measurement at the tree stage
+   * - k5
+     - kit-update ECO of ``a56d3d5`` on run m14's final database
+     - 332 SLVT scan flops replaced by their LVT twins, repairs (234 cells beyond them, 0.16%), held routing in two passes to no router violation; signed off (``make signoff-eco``): fails ``slack``, ``routing``, ``drc``, ``rtl`` and ``record``
+     - -0.9 (sign-off, 2 endpoints)
+     - -0.001
+     - +14.0 / +4.1 at SS / FF (ECO's report); sign-off passes hold
+     -
+     - 23,602
+     - 148,475 logic and clock cells
+     - as frozen
+     - as frozen
+     - 33.7 GB (the ECO's make and children)
+     - Runs k5 and k6: kit-update ECO on run m14's final database
+   * - k6
+     - kit-update ECO of ``4ec9b3c`` (10 ps setup margin) on run m14's final database, then the timing rounds of ``0cbee1d``
+     - the release's ECO database: twins and repairs, then two timing rounds (45 and 7 cells), 516 cells changed beyond the twins (0.35%); signed off (``make signoff-eco``): fails only ``rtl`` (84), ``routing`` (1,004) and ``drc`` (343)
+     - +10.1 (sign-off, worst of SS, TT and FF)
+     - 0
+     - +7.4 (sign-off, worst of all corners and modes)
+     -
+     - 23,615
+     - 148,532 logic and clock cells
+     - as frozen
+     - as frozen
+     - 36.0 GB (first round's make and children)
+     - Runs k5 and k6: kit-update ECO on run m14's final database

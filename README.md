@@ -11,10 +11,10 @@ AXI4-Stream, with the per-beam powers. Tables and controls are loaded over a
 register ring on its own clock. The block is built on ASAP7 for 1.0 GHz, with
 18 SRAM macros, and is closed flat as one level, `dursley_aoa`.
 
-![Routed layout of run m14](runs/m14_layout.png)
+![Final layout of run m14](runs/m14_layout.png)
 
-The picture shows run m14's routed database before its ECO (`make picture`)
-by unit: macros dark grey along the
+The picture shows run m14's final database, the frozen block (`make
+picture`), by unit: macros dark grey along the
 south edge (the measurement buffer, purple channels) and the north edge (the
 dictionaries, teal), the lower solver west (Gram-Schmidt red, correlator
 green), the upper solver east (Gram-Schmidt orange, correlator yellow-green),
@@ -32,47 +32,58 @@ their records are listed in [Runs](runs/index.rst).
 The block is not signed off. Figures below name their run and commit; runs
 and their records are in `runs/` ([Runs](runs/index.rst)).
 
-The best routed database is run m11's final one (record: Run m11: run m9
-routed in detail, and its ECO; flow to global route of `e7750c2`, detailed
-routing of `3f8c68a`, ECO stage of `66d840f`, signed with signoff 1.6d by
-`make signoff-frozen` in the run's clone). It passes `slack` at SS, TT and FF
-in both modes, `clocks`, `lvs`, `equiv`, `gatesim` and the project's own
-checks, and fails `routing` and `drc` on corner-spacing markers that the held
-ECO routing left, `electrical` on 19 slew misses, and `rtl` on the 84
-registers of its `tool:` row. Every miss stands in `signoff/pending`. Run
-m12, a fourth ECO round on it, is a trial (below). The sign-off of run m5 in
-full (commit `157b432`) was the last with routing, DRC and LVS clean, at
--11.4 ps of setup.
+The frozen block is run m14's final database (record: Run m14: run m13's
+flow again, routed on 14 threads). Run m14 is `make final` of commit
+`a56d3d5` from an empty build folder in the project's checkout; its final
+stage's third ECO round was resumed in a later session from the second
+round's database, since the build folder outlasted the session. Every stage
+input of the flow at this commit has the content of `a56d3d5`'s, so `make`
+finds run m14's build up to date (the tree-stage change of run c1 was taken
+out again for this). Sign-off with signoff 1.6d (`make signoff-frozen`)
+passes `slack` at SS, TT and FF in both modes (setup +10.0 ps, hold +6.4 ps
+at worst), `clocks`, `lvs`, `electrical` (no pin over the slew or
+capacitance limit at any corner), `equiv`, `gatesim`, `ir`, `power` and the
+other checks that ran, and the project's own checks of the final database
+(final check, floorplan check, four-state and scan-shift simulation). It
+misses three checks, each with its row in `signoff/pending`: `rtl` (the 84
+constant correlator bits of its `tool:` row), and `routing` (273) and `drc`
+(21 M2.S.6 and 52 M3.S.6) on the corner-spacing markers that the held ECO
+routing leaves. `signoff run` also reports `electrical` as failed, because
+its pending row had nothing left to excuse; the row is now removed.
 
-Run m14 (record: Run m14: run m13's flow again, routed on 14 threads) is
-`make final` of commit `a56d3d5` in the project's own checkout, from an
-empty build folder on a build machine laid anew: run m13's build folder,
-which had reached the last iteration of detailed routing, was lost with the
-machine before its result. Run m14's stages up to global routing give run
-m13's figures exactly (setup -14.1 ps at global route, no overflow, `clk`
-registers from 522.0 to 571.9 ps). Detailed routing on 14 threads ends with
-no violation after 2 h 45 min: the same count as run m13 after each
-iteration, 32 to 40% faster, at a peak of 44.2 GB. Before its ECO the
-routed database misses setup by 12.7 ps (13 endpoints), removal in `shift`
-by 55.3 ps, and the slew limit on 54 pins (run m11: 258), by the ECO's own
-report. The ECO's first round (155 cells) leaves setup +9.3 ps at SS, hold
-+5.9 ps at FF, removal -3.7 ps at FF (2 endpoints) and 4 pins over the
-slew limit, and 220 corner-spacing markers from its held routing; after
-the second round (29 cells) the ECO's report reads setup +10.0 ps, hold
-+5.9 ps and removal +7.2 ps at FF, and no pin over the slew limit, with 275
-corner-spacing markers. The third round had begun at this commit; the
-final database, its sign-off and the views were not reached in the
-session, and the build folder is not expected to outlast it.
+The kit-update ECO (record: Runs k5 and k6: kit-update ECO on run m14's
+final database) replaces the frozen database's 332 banned instances, all of
+them SLVT scan flops, by their LVT twins and repairs on the updated kit's
+parasitics. Run k6 is the release's ECO database: `make eco` with the scripts of `4ec9b3c`
+on run m14's final database, with the timing rounds of `0cbee1d` resumed
+on its first round's database (`KIT_ECO_FROM_ROUND=2`). It changes 516
+cells beyond the twins (0.35% of 148,335, 5% allowed), and keeps outline,
+pins, macros and power grid. Sign-off of its configuration (`make
+signoff-eco`) passes `slack` (setup +10.1 ps, hold +7.4 ps at worst on the
+updated kit), `electrical`, `clocks`, `lvs`, `equiv`, `frozen`, `gatesim`
+and the other checks that ran, and the ECO's own checks (no banned cell,
+the 5% budget, macros and grid unchanged, the final check). It misses the
+frozen block's three checks: `rtl` (the same 84 bits), and `routing` (1,004)
+and `drc` (88 M2.S.6 and 255 M3.S.6) on the held routing's corner-spacing
+markers, with rows of their own in `signoff/pending`. Run k5, the ECO
+before the setup margin and the rounds, missed setup by 0.9 ps once
+routed.
 
-Run c1 (record: Run c1: macro clock leads set by measurement at the tree
-stage) tries one change to the tree stage (commit `3d74c07`, since taken
-out of the frozen flow, below): after the feed
-rounds, each macro's lead is measured and corrected with small trims or a
-tap one tree level higher. From run m14's placement to global routing it
-brings the macro leads from 47.9 to 143.7 ps to 92.2 to 109.7 ps, and the
-hold buffers at the 1,842 macro inputs from 1,128 to 104 (none at
-`u_meas_4`, which had 390), with setup at global route 1.3 ps worse
-(-15.4 ps). It has not been routed in detail.
+The hand-off views of both databases were built (`make views`, `make
+views-eco` and `views-compare`, 17 and 16 minutes on 4 threads), and the
+pin order checks against both (309 pins as committed). The [integration notes](doc/integration.rst)
+give run m14's figures.
+
+Release 1.0 is the commit that adds this paragraph, tagged `v1.0`. It
+is not signed off: neither configuration gives `SIGNOFF PASS`, so `signoff
+run --release` was not run, and every miss stands in `signoff/pending`. Its
+frozen block is run m14 (the flow of `a56d3d5`, which the release's flow
+equals in every stage input), its ECO database run k6 (the ECO scripts of
+`0cbee1d`, equal to the release's). `make signoff` from a clean checkout
+was not run in one go: its steps ran from an empty build folder over two
+sessions of the build machine, in checkouts of `a56d3d5` (the frozen flow
+and its sign-off) and of `4ec9b3c` and `0cbee1d` (the ECO and its
+sign-off), and are listed in the records.
 
 Since run m5:
 
@@ -168,10 +179,21 @@ now sizes it from the frozen cell area.
 
 Closed:
 
+- Timing: on run m14's final database sign-off's `slack` passes all 45
+  items, setup and hold at SS, TT and FF in both modes, removal of `rst_n`
+  in `shift` included (setup +10.0 ps, hold +6.4 ps at worst). The routed
+  database before the ECO missed setup by 12.7 ps and removal by 55.3 ps;
+  the final stage's ECO rounds (155, 29 and 0 cells) closed both.
+- Electrical: no pin over the slew or capacitance limit at SS, TT or FF on
+  run m14's final database (run m11's: 19, 2 and 1 slew misses). Repeaters
+  on long macro clock feeds at the tree stage and a 10% slew margin at
+  global route (commit `e7d4c70`) left 54 slew misses on the routed
+  database (run m11: 258) for the ECO to mend.
 - Clock slew and port-register skew: sign-off's `clocks` passes all 16
-  items on run m11's routed database (worst clock-pin slew 45.1 ps at SS,
-  port registers within 15.2 ps of their mean), after the clock gate split
-  at macros (run m8) and the macro clock taps (run m9).
+  items on run m14's final database (worst clock-pin slew 35.8 ps at TT,
+  port registers within 15.5 ps of their mean on `clk` and 11.2 ps on
+  `ring_clk` at SS), after the clock gate split at macros (run m8) and the
+  macro clock taps (run m9).
 - The whole RTL at full size (6 lanes, both solvers, 18 macros), pipelined for
   1.0 GHz, and the self-checking bench of ten runs, which passes on the RTL,
   on the synthesized netlist and on run m4's final netlist after the ECO, from
@@ -210,99 +232,89 @@ Closed:
   the ECO, which changes neither. The SLVT share now counts the cells that
   carry logic or clock (no fill, tap or decap): 5.5% (8,349 of 152,041) on
   run m4's final database.
-- The late kit update as a run-time copy (`make kit-update`): 93 banned cells
+- The late kit update as a run-time copy (`make kit-update`, rewriting only
+  the files whose content changes): 93 banned cells
   (17 SLVT flip-flops, 6 SLVT latches, 10 SLVT clock gates, 60 AOI/OAI gates
   with a three-input leg below x1), the layer RC and the extraction rules with
   M1 to M7 capacitance scaled by 1.08. `make kit-check` compares the copy with
   the installed kit and `make kit-check-selftest` shows it failing on a
   spoiled copy.
-- Hand-off views of the frozen database (`make views`): GDS, LEF abstract,
-  Liberty models at SS and FF (one session each), netlist, SPEF by corner and
-  SDC by mode, built last for run m11's final database; the pin order for the
-  top (`constraints/dursley_aoa_pins.csv`, with its generator and `make
-  pin-order-check`, which finds run m11's 309 pins as committed); the models'
-  port arcs against the block's own paths (`make views-compare`); and the
-  [integration notes](doc/integration.rst), with run m11's figures.
+- Hand-off views of both databases (`make views`, `make views-eco`): GDS,
+  LEF abstract, Liberty models at SS and FF (one session each), netlist,
+  SPEF by corner and SDC by mode, built for run m14's final database and
+  run k6's ECO database; the pin order for the top (`constraints/dursley_aoa_pins.csv`,
+  with its generator and `make pin-order-check`, which finds the 309 pins as
+  committed in both); the models' port arcs against the block's own paths
+  (`make views-compare`); and the [integration notes](doc/integration.rst),
+  with run m14's figures.
 
-Open (each sign-off miss with its row in `signoff/pending`; figures of run
-m11's final database, the best routed one, unless another run is named):
+Open (each sign-off miss with its row in `signoff/pending`):
 
-- Routing and DRC after the ECO: 194 corner-spacing markers (routing) and
-  17 M2.S.6 and 38 M3.S.6 corner-to-corner markers (DRC) on run m11's final
-  database, where the database before the ECO passed both. The held ECO
-  routing causes them: in its scratch session the router holds corner
-  spacing neither against held vias nor against held rectangles. Three
-  attempts did not clear them (runs m5e and k3, run m12 twice); run m12's
-  larger fourth round left 943 and 314.
-- Electrical: 19 pins over the 320 ps slew limit at SS on run m11's final
-  database (2 at TT, 1 at FF), led by two 250 um macro clock feeds. Run
-  m12's fourth round, with repeaters on those feeds and a 10% slew margin,
-  leaves 6 at SS (worst 330.7 ps, gate inputs) and none at TT or FF, on a
-  database with more routing markers. The third attempt acts before
-  routing (feed repeaters at the tree stage, a 10% slew margin at global
-  route): on run m14 the routed database has 54 pins over the limit
-  before the ECO (run m11: 258) and 4 after its first round (run m11: 33),
-  by the ECO's own report. Sign-off's `electrical` and `slack` on that
-  round's database agree: 4 pins at SS (worst 351.4 ps, gate inputs), none
-  at TT or FF, setup +9.3 ps, removal 0.5 ps short at FF. After the second
-  round the ECO's report has no pin over the limit; that database was not
-  signed off, nor was a final database of run m14.
+- Routing and DRC after the ECO: 273 corner-spacing markers (`routing`) and
+  21 M2.S.6 and 52 M3.S.6 corner-to-corner markers (`drc`) on run m14's
+  final database, where its detailed routing had ended with no violation.
+  The held ECO routing causes them: in its scratch session the router holds
+  corner spacing neither against held vias nor against held rectangles.
+  Three attempts did not clear them (runs m5e and k3, run m12 twice); the
+  best figure is run m11's final database (194 and 55).
+  Run k6's ECO database has 1,004 and 343 of the same class (rows under
+  `dursley_aoa_eco`), since its held routing releases more nets.
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
-  proves them constant); tried again with signoff 1.6d on run m12's final
+  proves them constant). Tried again with signoff 1.6d on run m14's final
   netlist: the same 84.
-- Macro hold buffers: 0.63 a macro input on run m11's final database, but
-  380 at `u_meas_4` and 202 at the upper solver's basis SRAM, more than one
-  a pin there; 1,128 at run m13's (and m14's) global route, 390 at
-  `u_meas_4`. A tree stage that corrects each macro's lead by measurement
-  (run c1, commit `3d74c07`, taken out of the frozen flow again) gave 104
-  at global route, fewer than one a pin at every macro, with
-  102 at `u_meas_2`, whose count does not follow its lead (about 100 in
-  every run since m12; not traced). Not yet routed in detail.
-- Detailed routing peaks at 42.6 GB on 8 threads with jemalloc (run m11),
-  above the 36 GB aimed at; run m13 peaked at 44.6 GB on 8 threads and run
-  m14 at 44.2 GB on 14. The peak comes with the router's batches of
-  workers, whose size does not follow the thread count: the resident size
-  falls to 2 to 9 GB between batches. The flow sets no control on it; the
-  thread count moves the time, not the peak.
-- `make signoff` from a clean checkout has not been run to its end. On run
-  m14 the flow up to the end of the ECO's first round took 5 h 25 min (synthesis to global
-  route 1 h 31 min, detailed routing 2 h 51 min with fill, final stage 11 min, first
-  ECO round 52 min); with the remaining rounds, sign-off (about an hour on
-  run m3), the kit-update ECO and the views, a clean `make signoff` is
-  longer than one working session of the build machine, whose build folder
-  has not outlasted a session in the last three. Run m11 ran in a clone
-  with run m9's stages up to global routing and the ECO scripts of
-  `66d840f`, and run m12 added its fourth round with those of `f1a8e9f`.
-- The kit-update ECO on run m11's final database (run k4) was started
-  with the scripts of `de2597a` and had not finished when the previous
-  session closed; its build folder was lost with the machine, so it has
-  no result beyond its figures before routing: 329 SLVT scan flops swapped
-  for their twins, 3 clock feed repeaters, 1,372 of 147,830 cells changed
-  in all (0.93%, the swaps included), setup +0.2 ps at SS and hold +5.2 ps
-  at FF by its own report. No ECO database has been signed off, the ECO's
-  views have not been built, and release 1.0 has not been made.
+- Macro hold buffers: 1,128 at the 1,842 macro inputs of run m14's final
+  database (0.61 a pin), but more than one a pin at `u_meas_4` (390),
+  `u_meas_5` (237) and `u_meas_6` (143), whose leads (63.6, 106.8 and
+  105.8 ps) fall short of what their one-inverter write-data paths need. A tree stage that corrects each lead by
+  measurement (run c1, commit `3d74c07`) gave 104 at global route, and is
+  out of the frozen flow, since it was not routed. The 102 that stayed at
+  `u_meas_2` are traced (record of run c1): the lead is measured from late
+  arrivals, while hold launches on the early one, and the 5% derates on
+  clock paths that part at the clock port take about 70 ps of a 110 ps
+  lead there. A target of about 125 ps for the measurement buffer's
+  macros, or a lead measured as the hold check reads it, is not yet tried.
+- Detailed routing peaks at 44.2 GB on 14 threads (run m14) and 44.6 GB on
+  8 (run m13), with jemalloc, above the 36 GB aimed at. The peak comes with
+  the router's batches of workers, whose size does not follow the thread
+  count: the resident size falls to 2 to 9 GB between batches. The flow
+  sets no control on it.
+- `make signoff` from a clean checkout has not run to its end in one
+  session. Run m14 ran its steps in the project's checkout from an empty
+  build folder, over two sessions of the build machine: the flow to the
+  final stage's second ECO round (5 h 49 min), the third round (9 min),
+  `make signoff-frozen` (1 h 3 min), then, in a build folder of its own
+  with a copy of run m14's results, the kit-update ECO's first round and
+  its timing rounds (run k6: 1 h 26 min and 54 min), its sign-off (41 min)
+  and the views of both databases (17 and 16 min). Together that is longer than one session.
 
 ## Targets and measured results
 
-| target | specification | measured | run, commit |
+Figures of the frozen database are run m14's (`make final` of `a56d3d5`,
+signed off with `make signoff-frozen`); those of the ECO database are run
+k6's (`make eco` with the scripts of `4ec9b3c` and the timing rounds of
+`0cbee1d` on run m14's database, signed off with `make signoff-eco`), unless another run is named.
+
+| target | specification | frozen database (run m14) | ECO database on the updated kit (run k6) |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 ns, 3% uncertainty, 5% derates | final database: `slack` passes; +8.5 ps by the ECO's own report (routed before the ECO: -12.2 ps, 30 endpoints; run m5: -11.4 ps; run m4: -308 ps) | m11, `3f8c68a` (flow to global route of `e7750c2`) with the ECO stage of `66d840f` |
-| hold | 8 ps uncertainty, at every corner | final database: hold and removal pass at SS, TT and FF in both modes; +4.3 ps hold at FF and +7.5 ps removal by the ECO's own report (before the ECO: -22.1 ps and -53.0 ps) | m11, `3f8c68a` with the ECO stage of `66d840f` |
-| ring clock | 8.0 ns, asynchronous to the core clock | crossings bounded to 1.0 ns by `set_max_delay`; `constrained` and `sdc` pass on the routed database | m5, `157b432` |
-| port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns | in the SDC; `sdc` passes; port registers within 15.2 ps of their mean on `clk` and 11.4 ps on `ring_clk` at SS (`clocks` passes; run m5: 55.4 ps) | m11, `3f8c68a` |
-| modes | functional, and scan shift at 100 MHz | `func` and `shift` timed at SS, TT and FF; scan shift simulated through all 16 chains | m5, `157b432` |
-| clock slew | 60 ps at TT | `clocks` passes at every corner; 45.1 ps worst at SS, none over 60 ps (run m5: 85.8 ps at TT, 44 pins over; run m4: 227 ps) | m11, `3f8c68a` |
-| outline | 1.5:1, 52% utilization at the floorplan; die 73,200 to 73,350 um2 | 332.59 x 220.32 um die (73,275 um2), 1.510:1, 51.12% | m5, `157b432` |
-| pins | estimate stream west, reports east, ring north | floorplan check passes on the final database | m5, `157b432` |
-| routing layers | signals M1 to M7, one M7 track in three reserved, M8 and M9 power | signals on M2 to M7; 1,733 of 5,197 M7 tracks reserved; routing, DRC and LVS clean | m5, `157b432` |
-| static IR drop | 2.5% per rail | 1.107% (7.7 mV) on VSS, 0.961% on VDD, at 105.6 mW | m5, `157b432` |
-| SLVT share | at most 25% of instances | 5.9% of the cells that carry logic or clock (8,879 of 149,665) | m5, `157b432` |
-| size | 134,841 cells (the first synthesis); ceiling 270,000 | 135,656 cells after synthesis, 23,539 um2 of cells routed | m5, `157b432` |
-| lanes | 6 to 10 | 6 | lane trial, `b69c82d` |
-| occasion | at most 625,000 cycles | 387,174 cycles | bench workload, `a015b4d` |
-| cycles beyond the sweeps | at most 57,856 | 37,649 | bench workload, `a015b4d` |
-| loop, last product to next first product | at most 192 cycles | 141 cycles at most | bench workload, `a015b4d` |
+| core clock, setup | 1.0 ns, 3% uncertainty, 5% derates, at SS, TT and FF | `slack` passes; +10.0 ps at worst (routed before the ECO: -12.7 ps, 13 endpoints; run m4: -308 ps) | `slack` passes on the updated kit; +10.1 ps at worst (run k5, without the margin and the rounds: -0.9 ps) |
+| hold and removal | 8 ps uncertainty, at every corner in both modes | `slack` passes; +6.4 ps at worst (routed before the ECO: removal -55.3 ps in `shift`) | `slack` passes; +7.4 ps at worst |
+| ring clock | 8.0 ns, asynchronous to the core clock | crossings bounded to 1.0 ns by `set_max_delay`; `crossings`, `constrained` and `sdc` pass | the same |
+| port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns | in the SDC; `sdc` passes; port registers within 15.5 ps of their mean on `clk` and 11.2 ps on `ring_clk` at SS (`clocks` passes) | port registers within 15.5 ps of their mean on `clk` and 11.8 ps on `ring_clk` at SS |
+| modes | functional, and scan shift at 100 MHz | `func` and `shift` timed at SS, TT and FF; scan shift simulated through all 16 chains (3,200 cycles) | `func` and `shift` timed at SS, TT and FF |
+| clock slew | 60 ps at TT | `clocks` passes at every corner; 35.8 ps worst at TT (run m4: 227 ps) | `clocks` passes; 41.7 ps worst at TT |
+| slew and capacitance | the Liberty limits (320 ps slew) | `electrical` passes: no pin over at SS, TT or FF | `electrical` passes |
+| outline | 1.5:1, 52% utilization at the floorplan; die 73,200 to 73,350 um2 | 332.59 x 220.32 um die (73,275 um2), 1.510:1, 51.09% | outline and pins kept (`frozen` passes) |
+| pins | estimate stream west, reports east, ring north | floorplan check passes; 309 pins as committed in the pin order | 309 pins as committed |
+| routing layers | signals M1 to M7, one M7 track in three reserved, M8 and M9 power | signals on M2 to M7; 1,733 of 5,197 M7 tracks reserved; `lvs` passes; `routing` 273 and `drc` 73 corner-spacing markers (open) | `lvs` passes; `routing` 1,004 and `drc` 343 corner-spacing markers (open) |
+| static IR drop | 2.5% per rail | 1.108% (7.75 mV) on VSS, 0.961% on VDD, at 105.9 mW | 1.108% on VSS, 0.961% on VDD, at 106.1 mW |
+| SLVT share | at most 25% of instances | 5.4% of the cells that carry logic or clock (8,066 of 148,335) | 5.3% (7,872 of 148,532) |
+| kit update | no banned cell; at most 5% of cells changed beyond the swaps; macros and grid unchanged | | no banned instance (332 SLVT scan flops replaced by their LVT twins); 516 cells changed beyond them (0.35%); 0 of 18 macros and 0 grid shapes changed |
+| size | 134,841 cells (the first synthesis); ceiling 270,000 | 134,832 cells after synthesis, 23,580 um2 of cells routed | 23,615 um2 of cells |
+| lanes | 6 to 10 | 6 (lane trial, `b69c82d`) | |
+| occasion | at most 625,000 cycles | 387,174 cycles (bench workload, `a015b4d`) | |
+| cycles beyond the sweeps | at most 57,856 | 37,649 (bench workload, `a015b4d`) | |
+| loop, last product to next first product | at most 192 cycles | 141 cycles at most (bench workload, `a015b4d`) | |
 
 ## Building and testing
 
@@ -322,7 +334,7 @@ project's sign-off: only its `SIGNOFF PASS` verdict signs the design off.
 | `make macro-clock` | each macro's clock arrival against its channel registers, and the hold buffers at its pins (a report) |
 | `make clock-pins` | the worst register clock-pin slew and the port registers' clock arrivals around their mean, on placement estimates or on a given SPEF (a report) |
 | `make kit-update`, `make kit-check`, `make kit-check-selftest` | the late kit update's run-time copy under `build/kit/`, its comparison with the installed kit, and that comparison on a spoiled copy |
-| `make eco`, `make eco-check`, `make eco-budget-selftest` | the kit-update ECO on the frozen routed database (`build/eco/`), its own targets (no banned cell, at most 5% of cells changed beyond the swaps, macros and grid unchanged), and those targets on spoiled copies |
+| `make eco`, `make eco-check`, `make eco-budget-selftest` | the kit-update ECO on the frozen routed database (`build/eco/`): the banned cells swapped for their twins and a first repair, then timing rounds on the kit's parasitics until one changes no cell (at most three; `KIT_ECO_FROM_ROUND` resumes them), each routing its nets with every other net held; its own targets (no banned cell, at most 5% of cells changed beyond the swaps, macros and grid unchanged), and those targets on spoiled copies |
 | `make views`, `make views-eco`, `make views-compare` | the hand-off views of the frozen and the ECO database under `build/views/`, and the timing models' port arcs against the block's own paths |
 | `make lane-proof`, `make lane-proof-selftest` | a SAT proof on the RTL that the correlator lanes' sum bits 31:25 are always 1 and the outer carry bits always 0 (the registers that synthesis removes as constants), and that proof failing on a claim that does not hold |
 | `make pin-order`, `make pin-order-check`, `make pin-order-selftest` | the pin order for the top from a database, its comparison with `constraints/dursley_aoa_pins.csv`, and that comparison on a spoiled copy |
