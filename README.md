@@ -266,9 +266,10 @@ Open (each sign-off miss with its row in `signoff/pending`):
 - Macro hold buffers: 1,128 at the 1,842 macro inputs of run m14's final
   database (0.61 a pin), but more than one a pin at `u_meas_4` (390),
   `u_meas_5` (237) and `u_meas_6` (143), whose leads (63.6, 106.8 and
-  105.8 ps) fall short of what their one-inverter write-data paths need. A tree stage that corrects each lead by
-  measurement (run c1, commit `3d74c07`) gave 104 at global route, and is
-  out of the frozen flow, since it was not routed. The 102 that stayed at
+  105.8 ps) fall short of what their one-inverter write-data paths need.
+  A tree stage that corrects each lead by measurement (run c1, commit
+  `3d74c07`) gave 104 at global route, and is out of the frozen flow,
+  since it was not routed. The 102 that stayed at
   `u_meas_2` are traced (record of run c1): the lead is measured from late
   arrivals, while hold launches on the early one, and the 5% derates on
   clock paths that part at the clock port take about 70 ps of a 110 ps
