@@ -374,10 +374,15 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
     return
   }
 
-  # Held routing (the default; AOA_ECO_ROUTE = whole routes the whole block
-  # in detail instead): wired nets close to a changed cell are routed again
-  # too, and every other net is held as it is.
-  set held [expr {![env_var_equals AOA_ECO_ROUTE whole]}]
+  # The block is routed again in detail from its guides by default
+  # (route_guides). AOA_ECO_ROUTE = held routes the changed nets and those
+  # beside changed cells with every other wire held, and AOA_ECO_ROUTE =
+  # whole routes the changed nets in detail with every other wire kept.
+  set mode [expr {[env_var_exists_and_non_empty AOA_ECO_ROUTE] ? $::env(AOA_ECO_ROUTE) : "guides"}]
+  if {$mode ni {guides held whole}} {
+    utl::error FLW 1097 "ECO: unknown routing mode $mode"
+  }
+  set held [expr {$mode eq "held"}]
   if {$held} {
     set cells {}
     foreach kind {added resized moved} {
@@ -401,6 +406,10 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
   }
   if {$held} {
     route_held $out
+    return
+  }
+  if {$mode eq "guides"} {
+    route_guides $out
     return
   }
 
@@ -455,6 +464,42 @@ proc aoa_eco::route_detail {} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_retry.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   }
   utl::error FLW 1057 "ECO: detailed routing failed after [expr {$attempt - 1}] attempts"
+}
+
+# Detailed routing of the whole block from its guides, in a session of its
+# own (flow/eco_route.tcl). Routed in place, with the other wires kept, the
+# router still takes the whole die through every iteration and stops on
+# pins of untouched nets that the kept wires leave without access
+# (DRT-1231, run m5); held as special wiring in a scratch session, the
+# other wires get no corner-spacing check (runs m11 to m14). With every
+# signal wire removed, pin access and every rule are as in the flow's own
+# detailed routing, and the unchanged nets keep their global routes.
+proc aoa_eco::route_guides {out} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      utl::error FLW 1096 "ECO: net [$net getName] has no global route"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  utl::info FLW 1094 "ECO: $removed signal wires removed, the block is routed again from its guides"
+  set prefix $::env(OBJECTS_DIR)/eco_guides
+  write_db $prefix.odb
+  set start [clock seconds]
+  if {[catch {exec env AOA_ODB=$prefix.odb AOA_OUT=$out $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+        flow/eco_route.tcl >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 1095 "ECO: routing from guides failed: $message"
+  }
+  file delete $prefix.odb
+  utl::info FLW 1055 "ECO: written $out, routed in [expr {([clock seconds] - $start) / 60}] min"
 }
 
 # Scratch files of the held routing, beside the stage's other objects
