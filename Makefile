@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/p
 PLACE_INPUTS     := flow/place.mk flow/scan_swap.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/detail_place_post.tcl
 CTS_INPUTS       := flow/cts.mk flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/port_buffers.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_pre.tcl flow/route_post.tcl flow/final_pre.tcl
-ECO_INPUTS       := flow/eco_timing.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/eco_names.tcl \
+ECO_INPUTS       := flow/eco_timing.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_names.tcl \
                     flow/eco_held/release.py flow/eco_held/route.py flow/eco_held/splice.py flow/eco_held/finish.tcl \
                     flow/eco_held/markers.tcl flow/eco_held/filter_markers.py
 
@@ -244,11 +244,9 @@ include flow/views.mk
 # Sign-off
 # The frozen level: signoff run and the project's own checks of the final
 # database side by side (sign-off's output goes to build/signoff.log and is
-# shown at the end; its figures are written to runs/signoff.csv). Then the
-# kit-update ECO with its own sign-off configuration and checks (its figures
-# go to runs/signoff.csv under dursley_aoa_eco), and the hand-off views of
-# both databases. Every step runs even when another
-# fails, and the target fails if any did.
+# shown at the end; its figures are written to runs/signoff.csv). The
+# kit-update ECO has its own sign-off configuration and checks (its figures
+# go to runs/signoff.csv under dursley_aoa_eco).
 signoff-frozen: final
 	status=0; \
 	signoff run signoff/dursley_aoa.toml --record --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & pid=$$!; \
@@ -269,12 +267,31 @@ signoff-eco: eco
 	cat $(BUILD)/signoff_eco.log; \
 	exit $$status
 
+# The release's sign-off, from an empty build folder or resumed through the
+# stamps. The kit ECO, whose detailed routing peaks near 44 GB, runs beside
+# the frozen block's views only; the two sign-off runs (about 20 GB each)
+# and the ECO's views then run side by side. Every step runs even when
+# another fails, and the target fails if any did. Start and end times go to
+# build/signoff_times.txt.
+SIGNOFF_STEP = $(MAKE) --no-print-directory $(1) > $(BUILD)/make_$(1).log 2>&1
 signoff:
+	mkdir -p $(BUILD)
+	echo "start $$(date -u +%FT%TZ) $$(git rev-parse --short HEAD 2>/dev/null)" >> $(BUILD)/signoff_times.txt
 	status=0; \
-	$(MAKE) --no-print-directory signoff-frozen || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory views views-eco || status=1; \
+	$(MAKE) --no-print-directory final || status=1; \
+	echo "final $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
+	$(call SIGNOFF_STEP,eco) & eco=$$!; \
+	$(call SIGNOFF_STEP,views) || status=1; \
+	wait $$eco || status=1; \
+	echo "eco $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
+	$(call SIGNOFF_STEP,signoff-frozen) & frozen=$$!; \
+	$(call SIGNOFF_STEP,signoff-eco) & eco=$$!; \
+	$(call SIGNOFF_STEP,views-eco) || status=1; \
+	wait $$frozen || status=1; \
+	wait $$eco || status=1; \
 	$(MAKE) --no-print-directory pin-order-check || status=1; \
+	for step in eco views signoff-frozen signoff-eco views-eco; do echo "== $$step"; tail -n 40 $(BUILD)/make_$$step.log; done; \
+	echo "end $$(date -u +%FT%TZ) status $$status" >> $(BUILD)/signoff_times.txt; \
 	exit $$status
 
 clean:
