@@ -363,11 +363,17 @@ scan-restitch-selftest: $(DETAIL_STAMP)
 # The correlator lanes' constant sum and carry bits, proved on the RTL; the
 # self-test claims one sum bit too many, which must fail.
 lane-proof:
-	flow/proofs/lane_constants.sh $(BUILD)/proofs/lane
+	flow/proofs/lane_proof.sh $(BUILD)/proofs/lane
 
+# One sum bit too many claimed constant, and a lane with a wrong constant carry bit
 lane-proof-selftest:
 	mkdir -p $(BUILD)/proofs
-	! LANE_SUM_BITS=31:24 flow/proofs/lane_constants.sh $(BUILD)/proofs/lane_spoiled > $(BUILD)/proofs/lane_spoiled.log 2>&1
-	grep -q "FAIL: lane 0" $(BUILD)/proofs/lane_spoiled.log
-	grep -q "model found: FAIL" $(BUILD)/proofs/lane_spoiled/lane_0.log
-	@echo "The lane proof fails on a claim that does not hold, as it must"
+	! LANE_SUM_BITS=31:24 flow/proofs/lane_proof.sh $(BUILD)/proofs/lane_spoiled > $(BUILD)/proofs/lane_spoiled.log 2>&1
+	grep -q "FAIL: lane 0: a constant claim" $(BUILD)/proofs/lane_spoiled.log
+	grep -q "model found: FAIL" $(BUILD)/proofs/lane_spoiled/constants_0.log
+	sed "s/assign carry_q\[1:0\] *= '0;/assign carry_q[1:0]         = 2'b01;/" rtl/aoa_corr_lane.sv > $(BUILD)/proofs/aoa_corr_lane_spoiled.sv
+	! cmp -s rtl/aoa_corr_lane.sv $(BUILD)/proofs/aoa_corr_lane_spoiled.sv
+	! LANE_RTL=$(BUILD)/proofs/aoa_corr_lane_spoiled.sv flow/proofs/lane_proof.sh $(BUILD)/proofs/lane_spoiled_rtl > $(BUILD)/proofs/lane_spoiled_rtl.log 2>&1
+	grep -q "FAIL: lane 0: the new lane is not shown equivalent" $(BUILD)/proofs/lane_spoiled_rtl.log
+	grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(BUILD)/proofs/lane_spoiled_rtl/equivalence_0.log
+	@echo "The lane proof fails on a false constant claim and on a lane with a wrong constant, as it must"

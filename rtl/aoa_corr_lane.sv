@@ -149,13 +149,23 @@ module aoa_corr_lane #(
   assign {carry_next_i, sum_next_i} = reduce(rows_i);
   assign {carry_next_q, sum_next_q} = reduce(rows_q);
 
+  // The offset constant in the last row makes sum bits 31:25 always 1 and carry
+  // bits 31:26 and 1:0 always 0, so only the bits between are registered
+  // (make lane-proof).
   always_ff @(posedge lane_clk) begin
-    sum_i         <= sum_next_i;
-    carry_i       <= carry_next_i;
-    sum_q         <= sum_next_q;
-    carry_q       <= carry_next_q;
+    sum_i[24:0]   <= sum_next_i[24:0];
+    carry_i[25:2] <= carry_next_i[25:2];
+    sum_q[24:0]   <= sum_next_q[24:0];
+    carry_q[25:2] <= carry_next_q[25:2];
     first_product <= first_operand;
   end
+
+  assign sum_i[CORR_W-1:25]   = '1;
+  assign carry_i[CORR_W-1:26] = '0;
+  assign carry_i[1:0]         = '0;
+  assign sum_q[CORR_W-1:25]   = '1;
+  assign carry_q[CORR_W-1:26] = '0;
+  assign carry_q[1:0]         = '0;
 
   // Accumulate. The first product selects a sum of its own after the adders
   // instead of masking the accumulator before them, because the select fans

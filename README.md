@@ -262,7 +262,13 @@ Open (each sign-off miss with its row in `signoff/pending`):
 - `rtl`: 84 registers, the correlator lanes' constant bits, which the check
   starts at 0 and so cannot pair (a check limitation; `make lane-proof`
   proves them constant). Tried again with signoff 1.6d on run m14's final
-  netlist: the same 84.
+  netlist: the same 84. The lane in `rtl/` now has constants for these bits,
+  which `make lane-proof` shows equal to the frozen lane, and `rtl` of that
+  RTL on run m14's final database passes with signoff 1.6d (34 of 75,932
+  compare points on random cycles only). Synthesis of that RTL keeps the
+  frozen netlist's 24,728 register and clock-gate instances by name, but maps
+  the logic differently: 135,650 cells against 134,850 (36,625.9 against
+  36,558.4 um2).
 - Macro hold buffers: 1,128 at the 1,842 macro inputs of run m14's final
   database (0.61 a pin), but more than one a pin at `u_meas_4` (390),
   `u_meas_5` (237) and `u_meas_6` (143), whose leads (63.6, 106.8 and
@@ -337,7 +343,7 @@ project's sign-off: only its `SIGNOFF PASS` verdict signs the design off.
 | `make kit-update`, `make kit-check`, `make kit-check-selftest` | the late kit update's run-time copy under `build/kit/`, its comparison with the installed kit, and that comparison on a spoiled copy |
 | `make eco`, `make eco-check`, `make eco-budget-selftest` | the kit-update ECO on the frozen routed database (`build/eco/`): the banned cells swapped for their twins and a first repair, then timing rounds on the kit's parasitics until one changes no cell (at most three; `KIT_ECO_FROM_ROUND` resumes them), each routing its nets with every other net held; its own targets (no banned cell, at most 5% of cells changed beyond the swaps, macros and grid unchanged), and those targets on spoiled copies |
 | `make views`, `make views-eco`, `make views-compare` | the hand-off views of the frozen and the ECO database under `build/views/`, and the timing models' port arcs against the block's own paths |
-| `make lane-proof`, `make lane-proof-selftest` | a SAT proof on the RTL that the correlator lanes' sum bits 31:25 are always 1 and the outer carry bits always 0 (the registers that synthesis removes as constants), and that proof failing on a claim that does not hold |
+| `make lane-proof`, `make lane-proof-selftest` | for every lane, a SAT proof that the frozen correlator lane's (`flow/proofs/aoa_corr_lane_frozen.sv`) sum bits 31:25 are always 1 and its outer carry bits always 0, and an induction proof that the lane in `rtl/`, which has constants for those bits, equals the frozen lane from the first lane clock on; and the proof failing on a false constant claim and on a lane with a wrong constant |
 | `make pin-order`, `make pin-order-check`, `make pin-order-selftest` | the pin order for the top from a database, its comparison with `constraints/dursley_aoa_pins.csv`, and that comparison on a spoiled copy |
 | `python3 model/make_cases.py` | writes the bench's cases under `tests/cases/` from the reference model |
 
