@@ -223,13 +223,15 @@ AOA_FINAL_ODB ?= $(OUT)/final.odb
 check-final: $(ECO_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/check_final.tcl RUN_LOG_NAME_STEM=check_final AOA_ODB=$(AOA_FINAL_ODB)
 
-# The final check must fail on a copy with 30% of the instances in SLVT.
+# The final check must fail on a copy with 30% of the instances in SLVT and
+# an SLVT scan flop.
 check-final-selftest: $(ECO_STAMP)
 	$(ORFS) run RUN_SCRIPT=flow/spoil_slvt.tcl RUN_LOG_NAME_STEM=spoil_slvt \
 	  AOA_ODB=$(OUT)/final.odb AOA_BAD_ODB=$(OUT)/spoiled_slvt.odb
 	! $(ORFS) run RUN_SCRIPT=flow/check_final.tcl RUN_LOG_NAME_STEM=check_final_spoiled \
 	  AOA_ODB=$(OUT)/spoiled_slvt.odb > $(OUT)/check_final_spoiled.log 2>&1
 	grep -q "FAIL: SLVT" $(OUT)/check_final_spoiled.log
+	grep -q "FAIL: [0-9]* SLVT sequential cells" $(OUT)/check_final_spoiled.log
 	@echo "Final check fails on the spoiled database, as it must"
 
 check-floorplan-final: $(ECO_STAMP)

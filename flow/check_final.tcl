@@ -51,6 +51,32 @@ if {$total == 0} {
   result [expr {$share <= 25.0}] [format "SLVT %d of %d logic and clock cells, %.1f%% (at most 25%%)" $slvt $total $share]
 }
 
+# SLVT sequential cells
+# Flip-flops, scan flops, latches and clock gates stay LVT (specification,
+# section Clocks, resets and modes), whatever the SLVT share.
+set sequential 0
+set slvt_sequential [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF|DHL|DLL|ICG)} $name]} {
+    continue
+  }
+  incr sequential
+  if {[string match *_ASAP7_75t_SL $name]} {
+    dict incr slvt_sequential $name
+  }
+}
+set found [tcl::mathop::+ 0 {*}[dict values $slvt_sequential]]
+if {$found == 0} {
+  result 1 "no SLVT sequential cell among $sequential flip-flops, scan flops, latches and clock gates"
+} else {
+  set masters {}
+  foreach name [lsort [dict keys $slvt_sequential]] {
+    lappend masters "$name [dict get $slvt_sequential $name]"
+  }
+  result 0 "$found SLVT sequential cells of $sequential flip-flops, scan flops, latches and clock gates, none allowed ([join $masters {, }])"
+}
+
 puts "Final check: $failures failures"
 if {$failures} {
   utl::error FLW 932 "Final check failed"

@@ -1,4 +1,5 @@
-# A copy of a database with 30% of its logic cells moved to SLVT, for the final check's own test
+# A copy of a database with 30% of its logic cells and one more scan flop
+# moved to SLVT, for the final check's own test
 
 read_db $::env(AOA_ODB)
 set db [ord::get_db]
@@ -26,4 +27,14 @@ foreach inst $logic {
   }
 }
 puts "Spoiled: $swapped of [llength $logic] logic cells moved to SLVT"
+
+# One scan flop in SLVT
+foreach inst $logic {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(SDF.*_ASAP7_75t_)L$} $name -> stem]} {
+    $inst swapMaster [$db findMaster ${stem}SL]
+    puts "Spoiled: scan flop [$inst getName] moved from $name to ${stem}SL"
+    break
+  }
+}
 write_db $::env(AOA_BAD_ODB)
