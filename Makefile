@@ -34,7 +34,8 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SYNTH_INPUTS     := $(RTL_FILES) constraints/dursley_aoa.sdc flow/config.mk flow/synth.mk flow/synth_registers.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pdn.tcl flow/m7_reserve.tcl
 PLACE_INPUTS     := flow/place.mk flow/scan_swap.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/detail_place_post.tcl
-CTS_INPUTS       := flow/cts.mk flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/port_buffers.tcl
+CTS_INPUTS       := flow/cts.mk flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/port_buffers.tcl \
+                    flow/cts_removal.tcl flow/eco_round.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_pre.tcl flow/route_post.tcl flow/final_pre.tcl
 ECO_INPUTS       := flow/eco_timing.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_names.tcl \
                     flow/eco_held/release.py flow/eco_held/route.py flow/eco_held/splice.py flow/eco_held/finish.tcl \
@@ -108,6 +109,8 @@ $(CTS_STAMP): | $(DETAIL_STAMP)
 	rm -f $(STAMPS)/cts.* $(STAMPS)/global_route.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.*
 	$(ORFS) clean_cts
 	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) run RUN_SCRIPT=flow/cts_removal.tcl RUN_LOG_NAME_STEM=4_2_cts_removal \
+	  AOA_ODB=$(RESULTS)/4_1_cts.odb AOA_OUT=$(RESULTS)/4_cts.odb
 	cp $(RESULTS)/4_cts.odb $(OUT)/cts.odb
 	touch $@
 

@@ -15,6 +15,14 @@ export CTS_CLUSTER_DIAMETER   = 20
 # skipped and done again once the SDC has been read with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts_post.tcl
-export SETUP_SLACK_MARGIN     = 0
+
+# Margins for the repairs after the tree and at global route
+# On run m14, the endpoints within 30 ps of failing at global route lost up
+# to 21 ps of setup slack once routed (99% of them less than 20 ps), and the
+# 13 that failed by up to 12.7 ps had lost 19 to 21 ps each.
+export SETUP_SLACK_MARGIN     = 20
+# Those within 30 ps of failing hold at global route lost less than 9 ps
+# at FF (99% of them), and the worst functional hold slack of run m14 once
+# routed was 3.5 ps, so the hold margin stays.
 export HOLD_SLACK_MARGIN      = 15
 export TNS_END_PERCENT        = 100
