@@ -35,9 +35,9 @@ SYNTH_INPUTS     := $(RTL_FILES) constraints/dursley_aoa.sdc flow/config.mk flow
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/pdn.tcl flow/m7_reserve.tcl
 PLACE_INPUTS     := flow/place.mk flow/scan_swap.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/resize_pre.tcl flow/resize_post.tcl flow/detail_place_post.tcl
 CTS_INPUTS       := flow/cts.mk flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/port_buffers.tcl \
-                    flow/cts_removal.tcl flow/eco_round.tcl
+                    flow/cts_removal.tcl flow/timing_modes.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_pre.tcl flow/route_post.tcl flow/final_pre.tcl
-ECO_INPUTS       := flow/eco_timing.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_names.tcl \
+ECO_INPUTS       := flow/eco_timing.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_names.tcl \
                     flow/eco_held/release.py flow/eco_held/route.py flow/eco_held/splice.py flow/eco_held/finish.tcl \
                     flow/eco_held/markers.tcl flow/eco_held/filter_markers.py
 

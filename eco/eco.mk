@@ -43,7 +43,7 @@ KIT_ECO_LOGS       := $(ECO_WORK)/logs/asap7/dursley_aoa/kit
 # The kit's files are known once the kit update has run, so they count as
 # inputs only from the second build on.
 $(ECO_OUT)/final.odb: $(ECO_START) $(wildcard $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx/*) \
-  eco/eco.mk eco/kit_eco.tcl flow/eco_timing.tcl flow/eco_names.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl \
+  eco/eco.mk eco/kit_eco.tcl flow/eco_timing.tcl flow/eco_names.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl \
   $(wildcard flow/eco_held/*) | $(KIT_TARGET)
 	mkdir -p $(ECO_OUT)
 	if [ $(KIT_ECO_FROM_ROUND) -le 1 ]; then \

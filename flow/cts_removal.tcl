@@ -8,7 +8,7 @@
 # ahead of the failing reset pins, with the flow's hold margin to spare.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source flow/eco_round.tcl
+source flow/timing_modes.tcl
 
 aoa_eco::open_design $::env(AOA_ODB) $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
