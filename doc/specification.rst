@@ -1246,9 +1246,15 @@ that the flow's wire estimates use, by 1.08. The technology LEF carries no
 capacitance, so it needs no copy. ``make kit-check`` holds the copy to the
 installed kit: every scaled value exactly 1.08 times its original, M8, M9 and
 every resistance unchanged, and the list equal to the ban as the Liberty gives it.
-The frozen flow already bars the SLVT sequential cells and every cell below x1, so
-the frozen database should hold no banned cell; run m4, built before the SLVT
-sequential cells were barred, held 207 SLVT scan flops.
+The frozen flow bars every cell below x1 and the SLVT sequential cells. Run m4,
+built before the SLVT sequential cells were barred, held 207 SLVT scan flops, and
+run m14, the frozen database of release 1.0, still held 332. The setup repair
+after detailed placement ran without the don't-use list and swapped 91 scan flops
+to SLVT. Once one SLVT flop is in the design, the resizer's list of Vt twins for
+its LVT twin keeps the SLVT cell as well, so the repairs after the tree and at
+global route, where the list is applied, swapped 140 and 102 more. The list is now
+applied before every repair, and the final check fails on any SLVT flip-flop,
+latch or clock gate. The kit ECO swaps those that a database holds.
 
 The ECO reads the frozen routed database, swaps the banned cells, repairs timing for
 the higher capacitance and reroutes, leaving outline, macros, pins and power grid
