@@ -3,20 +3,7 @@
 namespace eval aoa_eco {
   # Scenes as sign-off names them: mode and corner
   variable scenes {slow {func SS} fast {func FF} shift_slow {shift SS} shift_fast {shift FF}}
-  variable start_cells
-  variable start_pins
   variable begin [clock seconds]
-
-  # The flow's 15 ps hold margin covers wires estimated before routing. Here
-  # every net but the changed ones is extracted, and on run m4 that margin took
-  # 3,400 hold buffers against 127 failing endpoints, 5 ps took 230.
-  variable hold_margin 5
-
-  # Electrical repair works on estimated wires for the nets that it changes,
-  # and on run m11's last round 11 pins over the slew limit became 19 once
-  # routed (up to 19 ps more). Pins within this share of the limit are
-  # repaired too, in percent.
-  variable slew_margin 10
 }
 
 # Both corners in both modes, the database and the layer RC
