@@ -414,19 +414,195 @@ proc aoa_macro::settle {rounds} {
   }
 }
 
+# The feeds' own estimate misses where the wire is long: on run m13 the
+# tap and one repeater that fed u_meas_4 over 104 um took 41 and 56 ps
+# where the feed counts 25 each, so that macro led its registers by 47.9 ps
+# against its 100 ps target and took 390 hold buffers at its pins. Each
+# round here measures every macro and corrects it without moving the feed's
+# wires: a macro clocked too early gets small trim buffers beside its
+# buffer; one clocked too late loses them, or, with none left, its tap takes
+# its input one tree level higher and moves beside that level's driver.
+#
+# The lead above is late against late, but a hold check launches on the
+# registers' early arrival, and the derates on clock paths that part at the
+# port took about 70 ps of u_meas_2's 110 ps lead in run c1 (102 hold
+# buffers there). So the worst hold slack at the macro's inputs, over both
+# corners on placement estimates, is read as well, and a macro below
+# hold_goal gets the lead that brings it there, scaled from the fast to the
+# slow corner, within lead_cap and its input setup slack.
+proc aoa_macro::trim_before {buffer count} {
+  variable trim_cell
+  variable created
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  lassign [$buffer getLocation] bx by
+  for {set i 0} {$i < $count} {incr i} {
+    incr created
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $trim_cell] "clock_macro_trim_$created"]
+    set out [odb::dbNet_create $block "clock_macro_trim_net_$created"]
+    $out setSigType CLOCK
+    [$trim findITerm A] connect $net
+    [$trim findITerm Y] connect $out
+    $trim setLocation [expr {$bx - 1000 * ($i + 1)}] [expr {$by + 1000}]
+    $trim setPlacementStatus PLACED
+    set net $out
+  }
+  $input connect $net
+}
+
+proc aoa_macro::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Removes up to COUNT small trims right before the macro's buffer; returns
+# how many it removed.
+proc aoa_macro::untrim_before {buffer count} {
+  variable trim_cell
+  set input [$buffer findITerm A]
+  set removed 0
+  while {$removed < $count} {
+    set net [$input getNet]
+    if {![string match clock_macro_trim_net* [$net getName]]} {
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ne $trim_cell} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    incr removed
+  }
+  return $removed
+}
+
+# The chain's tap takes its input one tree level higher (past balancing
+# chains) and stands beside that level's driver. Returns 0 at the root.
+proc aoa_macro::climb {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  set tap NULL
+  while {[string match clock_macro_trim_net* [$net getName]]} {
+    set tap [net_driver $net]
+    set net [[$tap findITerm A] getNet]
+  }
+  if {$tap eq "NULL"} {
+    return 0
+  }
+  set up [parent_net $net]
+  while {$up ne $net && [string match clock_balance_net_* [$up getName]]} {
+    set net $up
+    set up [parent_net $net]
+  }
+  if {$up eq $net} {
+    return 0
+  }
+  set input [$tap findITerm A]
+  $input disconnect
+  $input connect $up
+  set driver [net_driver $up]
+  if {$driver ne "NULL"} {
+    lassign [$driver getLocation] x y
+    $tap setLocation $x $y
+  }
+  return 1
+}
+
+# Worst hold slack at a macro's data inputs
+proc aoa_macro::input_hold_slack {macro} {
+  set worst 1e9
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"] slack_min]
+    if {$slack ne "" && [string is double $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Lead that a macro should have: its setup target, raised where its inputs
+# lack hold slack
+proc aoa_macro::hold_target {macro lead} {
+  variable hold_goal
+  variable hold_scale
+  variable lead_cap
+  variable margin
+  lassign [dict get $::aoa_macro_targets [$macro getName]] slack target
+  set hold [input_hold_slack $macro]
+  if {$hold >= $hold_goal} {
+    return [list $target $hold]
+  }
+  set room [expr {[input_slack $macro] + $lead - $margin}]
+  set wanted [expr {$lead + ($hold_goal - $hold) * $hold_scale}]
+  return [list [expr {max($target, min($lead_cap, $room, $wanted))}] $hold]
+}
+
+proc aoa_macro::tune {rounds} {
+  variable trim_step
+  foreach round [lrange {1 2 3 4 5 6} 0 [expr {$rounds - 1}]] {
+    set changed 0
+    foreach entry $::aoa_macro_entries {
+      lassign $entry macro buffer leaf registers
+      set lead [expr {[mean_arrival $registers] - [pin_arrival "[$macro getName]/clk"]}]
+      lassign [hold_target $macro $lead] target hold
+      set error [expr {$lead - $target}]
+      if {abs($error) <= 10.0} {
+        continue
+      }
+      set count [expr {max(1, int(round(abs($error) / $trim_step)))}]
+      if {$error > 0} {
+        trim_before $buffer $count
+      } elseif {[untrim_before $buffer $count] == 0 && ![climb $buffer]} {
+        continue
+      }
+      incr changed
+    }
+    utl::info FLW 930 "Clock: macro lead round $round, $changed macros corrected"
+    if {$changed == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+namespace eval aoa_macro {
+  # A small trim beside the macro's buffer, at SS on placement estimates
+  variable trim_step 20.0
+  # Hold slack wanted at the macro inputs before hold repair, 15 ps of the
+  # repair's margin and 15 for global routing; a picosecond of it at FF
+  # takes about 1.6 of lead at SS (u_meas_2's clock: 442 and 273 ps)
+  variable hold_goal  30.0
+  variable hold_scale 1.6
+  variable lead_cap  160.0
+}
+
 # The register trees are balanced once more after the feeds, and the feeds
-# settled again.
+# settled again, then each macro's lead is corrected by measurement.
 aoa_macro::settle 3
 aoa_balance::run {clk ring_clk}
 detailed_placement
 estimate_parasitics -placement
 aoa_macro::settle 2
-puts [format "%-52s %8s %8s %8s  %s" macro "slack ps" "target" "lead ps" feed]
+aoa_macro::tune 5
+puts [format "%-52s %8s %8s %8s %8s  %s" macro "slack ps" "target" "lead ps" "hold ps" feed]
 foreach entry $::aoa_macro_entries {
   lassign $entry macro buffer leaf registers
-  lassign [dict get $::aoa_macro_targets [$macro getName]] slack target
   set lead [expr {[aoa_macro::mean_arrival $registers] - [pin_arrival "[$macro getName]/clk"]}]
-  puts [format "%-52s %8.1f %8.1f %8.1f  %s" [$macro getName] $slack $target $lead [[[$buffer findITerm A] getNet] getName]]
+  lassign [aoa_macro::hold_target $macro $lead] target hold
+  puts [format "%-52s %8.1f %8.1f %8.1f %8.1f  %s" [$macro getName] [aoa_macro::input_slack $macro] $target $lead $hold \
+    [[[$buffer findITerm A] getNet] getName]]
 }
 
 # The port budgets are measured against the tree's mean arrival, so the SDC
