@@ -159,9 +159,11 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 # ECO_ROUNDS. Each repairs setup with ECO_SETUP_MARGIN to spare, since the
 # nets that it changes are estimated until they are routed: on run m5's
 # timing ECO, setup read +0.3 ps before routing and -17.8 ps at sign-off.
-# ECO_FROM_ROUND resumes the rounds: with N above 1, round N starts from
-# round N-1's database in the results folder; with N above ECO_ROUNDS no
-# round runs, and round N-1's database is the stage's result.
+# A round that has ended leaves a mark named by the stage's hash, and a
+# later make keeps its database, so the stage resumes after a session's end.
+# ECO_FROM_ROUND resumes the rounds by hand: with N above 1, round N starts
+# from round N-1's database in the results folder; with N above ECO_ROUNDS
+# no round runs, and round N-1's database is the stage's result.
 ECO_ROUNDS       ?= 3
 ECO_SETUP_MARGIN ?= 10
 ECO_FROM_ROUND   ?= 1
@@ -172,8 +174,13 @@ $(ECO_STAMP): | $(FINAL_STAMP)
 	round=$(ECO_FROM_ROUND); start=$(RESULTS)/6_final.odb; \
 	if [ $$round -gt 1 ]; then start=$(RESULTS)/6_eco_timing_$$((round - 1)).odb; test -f $$start || exit 1; fi; \
 	while [ $$round -le $(ECO_ROUNDS) ]; do \
-	  $(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$$round \
-	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) AOA_ODB=$$start AOA_OUT=$(RESULTS)/6_eco_timing_$$round.odb || exit 1; \
+	  if [ -f $(RESULTS)/6_eco_timing_$$round.$(ECO_HASH) ]; then \
+	    echo "ECO: round $$round kept from an earlier run of the same inputs"; \
+	  else \
+	    $(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$$round \
+	      SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) AOA_ODB=$$start AOA_OUT=$(RESULTS)/6_eco_timing_$$round.odb || exit 1; \
+	    touch $(RESULTS)/6_eco_timing_$$round.$(ECO_HASH); \
+	  fi; \
 	  start=$(RESULTS)/6_eco_timing_$$round.odb; \
 	  if grep -q "FLW-1058" $(LOGS)/eco_timing_$$round.log; then break; fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then echo "ECO: $(ECO_ROUNDS) rounds, each changed cells"; fi; \
