@@ -148,24 +148,24 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
 	touch $@
 
-# Scripted ECO on the routed database. A timing round repairs slew,
-# capacitance, setup and hold in both modes on extracted parasitics and
-# routes the changed nets, and the nets beside changed cells, with every other
-# wire held (flow/eco_timing.tcl, flow/eco_held); then internal nets that
-# carry a port's name are renamed (connectivity and wiring unchanged), since
-# the netlist writer would join them to the port. It writes the level's final
-# database and GDS.
+# Scripted ECO on the routed database. A timing round times both modes on
+# extracted parasitics and repairs what fails there (slew, capacitance,
+# setup, hold, removal); when it changes cells, the block is routed again
+# in detail from its guides (flow/eco_timing.tcl, flow/eco_route.tcl). Then
+# internal nets that carry a port's name are renamed (connectivity and
+# wiring unchanged), since the netlist writer would join them to the port.
+# It writes the level's final database and GDS.
 # Rounds follow one another until one changes no cell (FLW-1058), at most
 # ECO_ROUNDS. Each repairs setup with ECO_SETUP_MARGIN to spare, since the
-# nets that it changes are estimated until they are routed: on run m5's
-# timing ECO, setup read +0.3 ps before routing and -17.8 ps at sign-off.
+# nets that it changes are estimated until they are routed (run k6's kit
+# ECO lost 12 ps that way), and the whole block is routed again.
 # A round that has ended leaves a mark named by the stage's hash, and a
 # later make keeps its database, so the stage resumes after a session's end.
 # ECO_FROM_ROUND resumes the rounds by hand: with N above 1, round N starts
 # from round N-1's database in the results folder; with N above ECO_ROUNDS
 # no round runs, and round N-1's database is the stage's result.
 ECO_ROUNDS       ?= 3
-ECO_SETUP_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 20
 ECO_FROM_ROUND   ?= 1
 TIMING_ECO := $(ORFS_WORK)/results/asap7/dursley_aoa/eco
 ORFS_ECO   := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_ARGS))

@@ -12,7 +12,7 @@ KIT              ?= $(BUILD)/kit
 KIT_TARGET       ?= kit-update
 
 ECO_CORES   ?= 8
-ECO_SETUP_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 20
 ECO_OUT     := $(BUILD)/eco
 ECO_WORK    := $(ECO_OUT)/orfs
 ECO_RESULTS := $(ECO_WORK)/results/asap7/dursley_aoa/kit
@@ -28,14 +28,19 @@ eco: $(ECO_OUT)/final.gds $(ECO_OUT)/synth.v
 # The frozen flow writes these without a rule of their own.
 $(ECO_START) $(ECO_SYNTH): | $(ECO_START_TARGET)
 
-# Setup is repaired with the final stage's margin, because the changed nets
-# are estimated until they are routed. Without it, the kit ECO on run m14
-# read +0.1 ps placed and -0.9 ps routed (run k5).
+# Setup is repaired with 20 ps to spare, because the changed nets are
+# estimated until they are routed, and every net is routed again from its
+# guides. On run m14's database the kit ECO read +0.1 ps placed and -0.9 ps
+# routed without a margin (run k5), and +10.1 and -1.9 ps with 10 ps (run
+# k6), 12 ps lost with only the changed nets routed again; a whole detailed
+# route from the same guides moved slack by up to 7 ps on a smaller block.
 # The kit ECO is the first round. Timing rounds on the kit's parasitics then
 # follow, as in the final stage, until one changes no cell (FLW-1058), at
 # most KIT_ECO_ROUNDS in all: with the margin, run k6 still read +10.1 ps
 # placed and -1.9 ps routed on one endpoint. KIT_ECO_FROM_ROUND resumes
-# them: with N above 1, round N starts from round N-1's database.
+# them: with N above 1, round N starts from round N-1's database. A round
+# that has ended leaves a mark named by its inputs' content, and a later make
+# keeps its database, so the ECO resumes after a session's end.
 KIT_ECO_ROUNDS     ?= 3
 KIT_ECO_FROM_ROUND ?= 1
 KIT_ECO_LOGS       := $(ECO_WORK)/logs/asap7/dursley_aoa/kit
@@ -46,10 +51,15 @@ $(ECO_OUT)/final.odb: $(ECO_START) $(wildcard $(KIT)/dont_use.txt $(KIT)/setRC.t
   eco/eco.mk eco/kit_eco.tcl flow/eco_timing.tcl flow/eco_names.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl \
   $(wildcard flow/eco_held/*) | $(KIT_TARGET)
 	mkdir -p $(ECO_OUT)
-	if [ $(KIT_ECO_FROM_ROUND) -le 1 ]; then \
+	key=$$(cat $(ECO_START) $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx/* eco/eco.mk eco/kit_eco.tcl \
+	  flow/eco_timing.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl | sha1sum | cut -c1-16); \
+	if [ $(KIT_ECO_FROM_ROUND) -le 1 ] && [ -f $(ECO_OUT)/round_1.$$key ]; then \
+	  echo "Kit ECO: round 1 kept from an earlier run of the same inputs"; \
+	elif [ $(KIT_ECO_FROM_ROUND) -le 1 ]; then \
 	  $(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
 	    AOA_ODB=$(ECO_START) AOA_KIT=$(KIT) AOA_OUT=$(ECO_OUT)/round_1.odb AOA_ECO_STOP=$(ECO_STOP) \
 	    AOA_ECO_REFERENCE=$(abspath $(ECO_START)) || exit 1; \
+	  touch $(ECO_OUT)/round_1.$$key; \
 	fi; \
 	round=$$(( $(KIT_ECO_FROM_ROUND) > 2 ? $(KIT_ECO_FROM_ROUND) : 2 )); start=$(ECO_OUT)/round_$$((round - 1)).odb; \
 	test -f $$start || exit 1; \
@@ -57,10 +67,15 @@ $(ECO_OUT)/final.odb: $(ECO_START) $(wildcard $(KIT)/dont_use.txt $(KIT)/setRC.t
 	  round=$$(( $(KIT_ECO_ROUNDS) + 1 )); \
 	fi; \
 	while [ $$round -le $(KIT_ECO_ROUNDS) ]; do \
-	  $(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=kit_eco_round_$$round \
-	    SET_RC_TCL=$(abspath $(KIT)/setRC.tcl) RCX_RULES=$(abspath $(KIT)/rcx/rcx_patterns.rules) \
-	    DONT_USE_CELLS='$(KIT_DONT_USE)' SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
-	    AOA_ODB=$$start AOA_OUT=$(ECO_OUT)/round_$$round.odb AOA_ECO_REFERENCE=$(abspath $(ECO_START)) || exit 1; \
+	  if [ -f $(ECO_OUT)/round_$$round.$$key ]; then \
+	    echo "Kit ECO: round $$round kept from an earlier run of the same inputs"; \
+	  else \
+	    $(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=kit_eco_round_$$round \
+	      SET_RC_TCL=$(abspath $(KIT)/setRC.tcl) RCX_RULES=$(abspath $(KIT)/rcx/rcx_patterns.rules) \
+	      DONT_USE_CELLS='$(KIT_DONT_USE)' SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+	      AOA_ODB=$$start AOA_OUT=$(ECO_OUT)/round_$$round.odb AOA_ECO_REFERENCE=$(abspath $(ECO_START)) || exit 1; \
+	    touch $(ECO_OUT)/round_$$round.$$key; \
+	  fi; \
 	  start=$(ECO_OUT)/round_$$round.odb; \
 	  if grep -q "FLW-1058" $(KIT_ECO_LOGS)/kit_eco_round_$$round.log; then break; fi; \
 	  if [ $$round -ge $(KIT_ECO_ROUNDS) ]; then echo "Kit ECO: $(KIT_ECO_ROUNDS) rounds, each changed cells"; fi; \

@@ -18,6 +18,19 @@ namespace eval aoa_eco {
   variable slew_margin 10
 }
 
+# Endpoints that fail, over every scene
+proc aoa_eco::failing {side} {
+  variable scenes
+  set ends [dict create]
+  foreach {scene title} $scenes {
+    foreach end [find_timing_paths -scenes $scene -path_delay $side -slack_max 0.0 \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      dict set ends [get_full_name [$end pin]] 1
+    }
+  }
+  return [dict size $ends]
+}
+
 # Logic cells: neither macros, tap cells nor fill
 proc aoa_eco::logic_cell {inst} {
   set master [$inst getMaster]

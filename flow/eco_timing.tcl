@@ -22,33 +22,45 @@ aoa_eco::report start
 remove_fillers
 aoa_eco::snapshot
 
-# Clock feeds over the slew limit, 320 ps (the libraries' default_max_transition);
-# clock nets are outside repair_design
-aoa_eco::repair_clock_feeds BUFx4_ASAP7_75t_L 320.0
-aoa_eco::report "clock feeds"
+# Each repair runs only where its checks fail. With every repair's margin
+# applied to a database that meets timing, a round would change cells, and
+# each round that changes cells routes the block again.
+set setup_fails [aoa_eco::failing max]
+set hold_fails [aoa_eco::failing min]
+set electrical_fails [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 1098 "ECO: $setup_fails setup and recovery, $hold_fails hold and removal, $electrical_fails electrical misses"
 
 # Electrical
-repair_design -slew_margin $aoa_eco::slew_margin -verbose
-aoa_eco::report repair_design
-aoa_eco::report_changes repair_design
+# Clock feeds over the slew limit, 320 ps (the libraries' default_max_transition),
+# are buffered first, since clock nets are outside repair_design.
+if {$electrical_fails > 0} {
+  aoa_eco::repair_clock_feeds BUFx4_ASAP7_75t_L 320.0
+  aoa_eco::report "clock feeds"
+  repair_design -slew_margin $aoa_eco::slew_margin -verbose
+  aoa_eco::report repair_design
+  aoa_eco::report_changes repair_design
+}
 
 # Setup
-# Buffers are kept, so that every port keeps its own buffer.
-aoa_eco::repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_buffer_removal -verbose
-aoa_eco::report setup
-aoa_eco::report_changes setup
-
-# Electrical, where setup repair left slow edges
-repair_design -slew_margin $aoa_eco::slew_margin -verbose
-aoa_eco::report "repair_design again"
-aoa_eco::report_changes "repair_design again"
+# Buffers are kept, so that every port keeps its own buffer. Where setup
+# repair left slow edges, the electrical repair runs again.
+if {$setup_fails > 0} {
+  aoa_eco::repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -skip_buffer_removal -verbose
+  aoa_eco::report setup
+  aoa_eco::report_changes setup
+  repair_design -slew_margin $aoa_eco::slew_margin -verbose
+  aoa_eco::report "repair_design again"
+  aoa_eco::report_changes "repair_design again"
+}
 
 # Hold and removal, both modes at once
-aoa_eco::repair_timing -hold -hold_margin $aoa_eco::hold_margin -verbose
-aoa_eco::repair_removal $aoa_eco::hold_margin BUFx2_ASAP7_75t_R
-aoa_eco::report hold
-aoa_eco::report_changes hold
+if {$hold_fails > 0 || $setup_fails > 0 || $electrical_fails > 0} {
+  aoa_eco::repair_timing -hold -hold_margin $aoa_eco::hold_margin -verbose
+  aoa_eco::repair_removal $aoa_eco::hold_margin BUFx2_ASAP7_75t_R
+  aoa_eco::report hold
+  aoa_eco::report_changes hold
+}
 
 # After global routing, timing in this session was not reliable on run m4
 # (one report moved setup by +60 ps and hold by -54 ps at once in every
