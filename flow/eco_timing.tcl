@@ -28,7 +28,7 @@ aoa_eco::snapshot
 set setup_fails [aoa_eco::failing max]
 set hold_fails [aoa_eco::failing min]
 set electrical_fails [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 1098 "ECO: $setup_fails setup and recovery, $hold_fails hold and removal, $electrical_fails electrical misses"
+utl::info FLW 1099 "ECO: $setup_fails setup and recovery, $hold_fails hold and removal, $electrical_fails electrical misses"
 
 # Electrical
 # Clock feeds over the slew limit, 320 ps (the libraries' default_max_transition),
