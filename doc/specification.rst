@@ -1217,6 +1217,18 @@ later RTL change sets ``AOA_CELL_AREA`` to 19,390.5 so that the outline stays. A
 later RTL change needs a reason from a report, a review or a failing test, and
 names it in its commit.
 
+Two changes followed the freeze. The select registers were copied in the
+correlator (commit ``0a17df3``), with the select-register report of run m4 as
+the reason. Later, the correlator lanes' carry-save registers kept only the bits
+that carry information, with sign-off's ``rtl`` report of 84 registers that never
+change as the reason: sum bits 31:25 are always 1 and carry bits 31:26 and 1:0
+always 0, from the offset constant in the last Booth row. ``make lane-proof``
+proves on the lane as frozen (kept beside the proof) that those bits are
+constant, and that the new lane equals it from the first lane clock on. Its
+synthesis keeps every register and clock gate by name but maps the logic into
+135,650 cells where the frozen RTL gave 134,850, so the frozen block is rebuilt
+from it (run m15) inside the frozen outline.
+
 The frozen outline's die width and height (332.59 x 220.32 um) are goals of the
 sign-off configuration, each within 0.1 um.
 

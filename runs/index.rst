@@ -493,3 +493,166 @@ this folder.
      - as frozen
      - 36.0 GB (first round's make and children)
      - Runs k5 and k6: kit-update ECO on run m14's final database
+
+
+History
+=======
+
+The release notes of release 1.0 listed these steps since run m5, and the
+items that it closed. Figures name their runs.
+
+- Synthesis keeps register names and the correlators' selects are copied in
+  the RTL (run m6). Sign-off's ``rtl`` check on run m7's netlist at global
+  route leaves only the 84 constant correlator bits (the row is marked as a
+  check limitation, with ``make lane-proof`` standing in), and ``equiv`` passes;
+  run m9's netlist at global route gives the same 84 with signoff 1.6d.
+- Clock slew and port skew traced on run m5: leaf nets run across a macro
+  pair, and macro feeds loading balancing-chain buffers. Clock gate groups
+  are now split at macros, the feeds stay off the chains (run m8), and each
+  feed hangs on a tap of its own (run m9). At global route run m9 has ``clk``
+  skew of 47 ps (run m7: 79 ps), a worst estimated clock-pin slew of 42 ps
+  with none over 60 ps, and 1,099 hold buffers at the 1,842 macro inputs
+  (run m5: 2,224). Setup is 12 ps short there on one Gram-Schmidt path.
+- Run m11 routes run m9 in detail (the flow of commit ``3f8c68a``, whose stages
+  up to global routing are those of ``e7750c2``): seven iterations to no
+  violation (44,540, 5,204, 3,109, 58, 19, 19, 0) in 3 h 10 min on 8
+  threads, with other runs beside it. Before its ECO, sign-off passes
+  ``clocks`` (16 of 16), ``routing``, ``drc``, ``lvs`` and the other checks that
+  ran, and misses setup by 12.2 ps, hold at FF by 22.1 ps, removal in
+  ``shift`` by 53.0 ps and the slew limit on 258 pins (record: Run m11). The
+  final stage's three ECO rounds then changed 171, 19 and 4 cells, each
+  routing its nets with all others held in one pass to no router violation.
+  Sign-off of the final database (``make signoff-frozen`` in the run's clone)
+  passes ``slack`` at SS, TT and FF in both modes, ``clocks``, ``lvs``, ``equiv``,
+  ``gatesim`` and the project's scan-shift and four-state checks; it fails
+  ``electrical`` on 19 slew misses (the worst, 402 ps, on the input of a
+  macro clock buffer), and ``routing`` (194) and ``drc`` (55) on corner-spacing
+  markers that the held ECO routing left, where the database before the ECO
+  passed both.
+- Detailed routing and the ECO stages now run with jemalloc (commit
+  ``bae8d8f``): the C library's allocator had kept the memory that the router
+  frees after each batch of workers. Run m11 peaked at 42.6 GB (run m5:
+  47.8 GB) and fell to a few GB between batches, so other runs could share
+  the machine; the peak is still above the 36 GB aimed at.
+- The ECO rounds of the final stage now route with every unchanged net held
+  (``flow/eco_held/``, commits ``bae8d8f`` and ``66d840f``): the changed nets and
+  the nets whose M1/M2 wires come within 0.05 um of a changed cell are
+  routed in a scratch session read from DEF, their wires spliced back, and
+  the rounds repeat (at most three) until one changes no cell, with a 10 ps
+  setup margin. On run m5's timing ECO (run m5e) the first version routed
+  701 nets to no reported violation in 22 minutes where whole-block routing
+  had given up after 4 h 15 min, and sign-off found LVS clean but 266
+  routing markers at held wire ends: the held wiring lacked the router's
+  patch rectangles. With them held, the router left 7 violations against
+  three held nets, which a second pass now releases (run k3: 42 left after
+  the first pass, none after the second).
+- The kit-update ECO ran on run m5 up to global route (run k1): 377 banned
+  SLVT flops swapped for their LVT twins, 0.42% of cells changed beyond
+  them, the ECO checks pass, and setup stays 24.8 ps short at SS.
+  Run k3, the same ECO on run m5 with held routing: 626 cells changed
+  beyond the twins, held routing in two passes (the second released 12
+  held nets) to no router violation, eco-check passes, setup 25.0 ps short
+  at SS and 87 slew misses by the round's own report; its partial
+  sign-off (``make signoff-eco``) is in the record of run k1, section Run k3:
+  the same ECO with held routing.
+- Run m12 adds a fourth round to run m11's ECO (commits ``f1a8e9f`` and
+  ``de2597a``; record: Run m12: run m11's fourth ECO round, clock feeds and
+  routing markers). Clock feeds over 288 ps at SS now get a repeater of
+  their own (3 on run m11), and the electrical repair keeps a 10% slew
+  margin. Sign-off of run m12's database (``signoff run`` in the run's clone)
+  passes ``slack`` (45 of 45), ``clocks``, ``lvs``, ``equiv``, ``ir`` and the other
+  checks listed in the record; ``electrical`` falls from 19 pins over the
+  limit at SS to 6 (worst 330.7 ps, gate inputs; TT and FF pass), but its
+  larger held routing left 943 corner-spacing markers in ``routing`` (run
+  m11: 194) and 314 in ``drc`` (run m11: 55), so run m11's final database
+  stays the best.
+- The ECO rounds now run the router's own check on the held routing
+  (``flow/eco_held/markers.tcl``, ``flow/eco_held/filter_markers.py``) and name
+  what they find (FLW-1085). On run m11's final database it keeps 196
+  corner-spacing markers, among them all 191 net pairs of sign-off's 194.
+  Two repairs were tried on run m12 and dropped: routing the nets in the
+  markers again (954 markers became 1,395) and taking out the router's patch
+  rectangles at them (727 left, 613 of them new). With the held patches of
+  runs m5e and k3, that makes three attempts on this class; it stays in
+  ``signoff/pending`` with run m11's figures as its best.
+- The hand-off views of run m11's final database were built (``make -f
+  flow/views.mk`` with that database, 8 min 38 s on 4 threads, and
+  ``views-compare``), the pin order checks against it (309 pins as
+  committed), and the integration notes now give run
+  m11's figures. ``make macro-clock`` on run m11's final database: 1,158 hold
+  buffers at the 1,842 macro inputs (0.63 a pin), 380 of them at
+  ``u_meas_4`` and 202 at the upper solver's basis SRAM, whose clock leads
+  are among the smallest (61.7 and 31.6 ps).
+
+
+Closed by release 1.0:
+
+- Timing: on run m14's final database sign-off's ``slack`` passes all 45
+  items, setup and hold at SS, TT and FF in both modes, removal of ``rst_n``
+  in ``shift`` included (setup +10.0 ps, hold +6.4 ps at worst). The routed
+  database before the ECO missed setup by 12.7 ps and removal by 55.3 ps;
+  the final stage's ECO rounds (155, 29 and 0 cells) closed both.
+- Electrical: no pin over the slew or capacitance limit at SS, TT or FF on
+  run m14's final database (run m11's: 19, 2 and 1 slew misses). Repeaters
+  on long macro clock feeds at the tree stage and a 10% slew margin at
+  global route (commit ``e7d4c70``) left 54 slew misses on the routed
+  database (run m11: 258) for the ECO to mend.
+- Clock slew and port-register skew: sign-off's ``clocks`` passes all 16
+  items on run m14's final database (worst clock-pin slew 35.8 ps at TT,
+  port registers within 15.5 ps of their mean on ``clk`` and 11.2 ps on
+  ``ring_clk`` at SS), after the clock gate split at macros (run m8) and the
+  macro clock taps (run m9).
+- The whole RTL at full size (6 lanes, both solvers, 18 macros), pipelined for
+  1.0 GHz, and the self-checking bench of ten runs, which passes on the RTL,
+  on the synthesized netlist and on run m4's final netlist after the ECO, from
+  three random starts and from all ones (sign-off's ``gatesim``).
+- Mutation testing passes its bars, and coverage is 99.4% of lines and 97.2% of
+  branches (sign-off of commit ``a015b4d``; ``mutants`` and ``coverage`` pass again in
+  run m4's sign-off; both pass again in run m12's sign-off). CI runs both;
+  ``.ci/run`` passed on a clean clone of commit ``d786f74`` with an empty HOME
+  (about 23 minutes).
+- A routed full-size database and its GDS, rebuilt from a clean checkout by
+  ``make signoff`` (run m4), with the ECO. On it sign-off's ``design``, ``bench``,
+  ``coverage``, ``mutants``, ``size``, ``placement``, ``structure``, ``equiv`` (the final
+  netlist equals the synthesized one with ``scan_en`` and ``test_mode`` at 0),
+  ``crossings``, ``gatesim``, ``power`` (105.1 mW), ``ir`` (1.107% drop, 2.5% allowed),
+  ``macros``, ``grid``, ``parasitics``, ``corners``, ``sdc``, ``constrained``,
+  ``exceptions`` and ``goals`` pass (figures in ``runs/signoff.csv``, written by
+  ``signoff run --record``).
+- The netlist fault of run m4: the mended scan reordering (commit ``1f3810f``),
+  which moves each ``scan_out`` port onto a buffer of its own, left the port's
+  old net with the port's name, and OpenROAD's netlist writer joined such nets
+  to the ports (12 of them). A scripted ECO stage after routing
+  (``flow/eco_names.tcl``, part of ``make final``) renames them without touching
+  the wiring, and ``make eco-names-selftest`` shows it finding a planted one.
+- Scan: 16 chains (15 on ``clk``, one on ``ring_clk``), stitched by location after
+  global placement and reordered by clock leaf after the tree, with a guard
+  that no functional pin changes driver. Every signal port meets the logic
+  through a buffer (sign-off's port-buffer item passes on run m4); a pass after
+  the last repair puts back lost port buffers, with its self-test.
+- Scan shift simulation of run m4's final database after the ECO: all 16
+  chains (24,180 flops) shift with no mismatch and no unknown (1,522 s in
+  Icarus). Before the ECO the same check failed, 10 chains shifting unknowns,
+  so it caught the netlist fault as well.
+- Four-state simulation of run m4's final database after the ECO: no control
+  output unknown from the reset release on. The floorplan check (utilization
+  51.12% at the floorplan, M7 reserve 1,733 of 5,197 tracks) on run m4 before
+  the ECO, which changes neither. The SLVT share now counts the cells that
+  carry logic or clock (no fill, tap or decap): 5.5% (8,349 of 152,041) on
+  run m4's final database.
+- The late kit update as a run-time copy (``make kit-update``, rewriting only
+  the files whose content changes): 93 banned cells
+  (17 SLVT flip-flops, 6 SLVT latches, 10 SLVT clock gates, 60 AOI/OAI gates
+  with a three-input leg below x1), the layer RC and the extraction rules with
+  M1 to M7 capacitance scaled by 1.08. ``make kit-check`` compares the copy with
+  the installed kit and ``make kit-check-selftest`` shows it failing on a
+  spoiled copy.
+- Hand-off views of both databases (``make views``, ``make views-eco``): GDS,
+  LEF abstract, Liberty models at SS and FF (one session each), netlist,
+  SPEF by corner and SDC by mode, built for run m14's final database and
+  run k6's ECO database; the pin order for the top (``constraints/dursley_aoa_pins.csv``,
+  with its generator and ``make pin-order-check``, which finds the 309 pins as
+  committed in both); the models' port arcs against the block's own paths
+  (``make views-compare``); and the integration notes,
+  with run m14's figures.
+
