@@ -1117,6 +1117,57 @@ between 28 and 95 ps, and after the tree stage's repairs the macro clock report
 read 40 to 117 ps. 2,224 hold buffers stood in front of the macro pins (5,982 in
 run m4), 1.2 for each pin (the record of run m5).
 
+The feed's delay model misses where the wire is long, so after the feed rounds
+up to five more rounds measure every macro and correct it without moving the
+feed's wires, with small trim buffers beside the macro's buffer, or with its tap
+taken one tree level higher. The lead above is taken late against late, but a
+hold check launches on the registers' early arrival, and the 5% derates on
+clock paths that part at the clock port took about 70 ps of a 110 ps lead at
+``u_meas_2`` (the record of run c1). Each macro whose inputs have less than
+30 ps of hold slack at either corner, on placement estimates before hold
+repair, therefore gets the lead that brings them there, counting 1.6 ps of lead
+at SS for each picosecond at FF, up to 160 ps and within its input setup slack.
+
+Repair margins
+--------------
+
+The repairs before detailed routing see estimated wires, and the routed block
+must meet timing without a large ECO, since every ECO round that changes cells
+routes the whole block again. Run m14's global-route database against its
+routed database (SS for setup, FF for hold, the functional mode) sets the
+margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Global route to routed, run m14
+     - Margin before routing
+     - Margin in the ECO rounds
+   * - Setup
+     - endpoints within 30 ps of failing lost up to 21.3 ps (99% less than
+       19.8 ps); the 13 that failed once routed had lost 19.3 to 21.3 ps
+     - 20 ps, after the tree and at global route
+     - 20 ps, where setup fails
+   * - Hold
+     - endpoints within 30 ps of failing lost less than 8.9 ps (99%)
+     - 15 ps
+     - 5 ps, where hold fails
+   * - Removal in ``shift``
+     - -67.2 ps at global route, -55.3 ps routed
+     - 15 ps, at the tree stage in both modes
+     - 5 ps, where removal fails
+   * - Slew
+     - the 54 pins over the limit once routed grew by 12 to 48% (median 22%)
+     - 25%, at global route
+     - 10%, where a limit fails
+
+The tree stage and global route time only the functional mode, in which the
+resets have no hold check, so the tree stage's removal repair opens both modes
+as the ECO rounds do. The ECO rounds' setup margin covers the nets that they
+change, estimated until routed (run k6 lost 12 ps that way), and the spread of
+a whole detailed route from the same guides.
+
 Each stage's arrivals are compared by the project's own clock report: the tree
 stage writes the arrival at every register clock pin on its estimates, and
 global routing writes them again on its own parasitics. In run m5 global routing
