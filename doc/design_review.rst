@@ -265,3 +265,80 @@ covers it.
        bit before the reload, reads it after, and reloads again while it is set
        (the interface, sections Node registers and Reload after a reset).
      - core_reset, ring_reset
+
+
+Reading of release 1.0
+======================
+
+Release 1.0 was read as a block owner reads a hand-off. Neither of its databases
+gives ``SIGNOFF PASS``, and the reading found the items below. H-1 to H-8 are
+kept here with the fix and the run or test that closes each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 33 20
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H-1. The ECO rounds route their changed nets in a scratch session with
+       every other net held as special wiring, where the router checks no
+       corner spacing against the held shapes. Both databases fail
+       ``routing`` and ``drc`` on corner-to-corner markers (273 and 73 on run
+       m14, 1,004 and 343 on run k6).
+     - Serious
+     - Every round that changes cells removes every signal wire and routes
+       the block again in detail from its guides, in a session of its own.
+       The held routing stays as an option.
+     - run e1 (a small block: held routing leaves M2.S.6 and M3.S.6, routing
+       from guides none); ``routing`` and ``drc`` on run m15's databases
+   * - H-2. The routed database before the final stage missed setup by 12.7 ps,
+       removal in ``shift`` by 55.3 ps and the slew limit on 54 pins, so the
+       final stage changed 155 and 29 cells. Removal in ``shift`` is timed by
+       no stage before routing.
+     - Serious
+     - Margins before routing from run m14's global-route to routed
+       correlation: setup 20 ps, slew 25%. The tree stage repairs removal with
+       both modes open. ECO rounds repair only what fails.
+     - specification, section Repair margins; run m15's routed database and
+       the cells its final stage changes
+   * - H-3. Sign-off's ``rtl`` check finds 84 registers that never change,
+       the correlator lanes' sum bits 31:25, which synthesis removes.
+     - Minor
+     - The lane registers only the bits that carry information.
+       ``make lane-proof`` proves the dropped bits constant in the lane as
+       frozen and the new lane equal to it.
+     - ``make lane-proof`` and its self-test; ``rtl`` passes on run m14's and
+       run k6's databases with this RTL; bench, coverage and mutants pass
+   * - H-4. The frozen database holds 332 SLVT scan flops although the flow's
+       don't-use list bars them.
+     - Serious
+     - The list is applied before the setup repair after detailed placement,
+       where the flow's detailed-placement step had not applied it; the later
+       stages only spread that first SLVT flop through the resizer's twin
+       lists. The final check fails on any SLVT sequential cell.
+     - ``make check-final-selftest``; the final check on run m15
+   * - H-5. 1,128 hold buffers stand at the 1,842 macro inputs, 390 of them
+       at ``u_meas_4``.
+     - Minor
+     - The tree stage corrects each macro's lead by measurement, with the lead
+       read as the hold check reads it.
+     - trial c2 at global route; ``make macro-clock`` on run m15
+   * - H-6. Release 1.0's figures come from steps run at three commits, with
+       results copied between build folders.
+     - Serious
+     - ``make signoff`` runs every step from an empty build folder, resumes
+       after a session's end through its stamps and round marks, and runs
+       independent steps side by side as memory allows.
+     - run m15 (``make signoff`` started at ``3ea9b18``)
+   * - H-7. The README carries the project's history and is hard to read as a
+       hand-off.
+     - Minor
+     - A short README. The history moves to the runs table.
+     - README
+   * - H-8. Release 1.1 is to be signed off in both configurations, or
+       released with every miss in ``signoff/pending``.
+     - Serious
+     - Release after run m15's ``make signoff``.
+     - run m15
