@@ -494,6 +494,45 @@ this folder.
      - 36.0 GB (first round's make and children)
      - Runs k5 and k6: kit-update ECO on run m14's final database
 
+   * - c2
+     - tree stage of ``16290f4`` (macro leads corrected by measurement, read as the hold check reads them) on run m14's placement
+     - tree stage and global routing with its repairs (trial)
+     - -14.9
+     - -0.079
+     - met (15 ps margin)
+     - 0
+     -
+     -
+     - 522.2 to 568.4 / 236.0 to 266.1
+     - 755 hold buffers at global route; 0 at the macro inputs (run m14: 1,128)
+     -
+     - Run c2: macro clock leads read as the hold check reads them
+   * - e1
+     - ``df02cd4``: the ECO's three routing modes on ORFS's asap7 gcd
+     - one fixed ECO edit (15 buffers, 5 resized) routed in each mode
+     -
+     -
+     -
+     -
+     -
+     - 376 cells
+     -
+     -
+     - 0.88 GB (guides), 1.83 GB (held)
+     - Run e1: ECO routing modes replayed on a small block
+   * - m15
+     - ``3ea9b18``: release 1.1's ``make signoff`` from an empty build folder
+     - running (the tree stage done at landing)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run m15 (record to come)
 
 History
 =======
