@@ -155,7 +155,7 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 # internal nets that carry a port's name are renamed (connectivity and
 # wiring unchanged), since the netlist writer would join them to the port.
 # It writes the level's final database and GDS.
-# Rounds follow one another until one changes no cell (FLW-1058), at most
+# Rounds follow one another until one leaves no net to route (FLW-1058), at most
 # ECO_ROUNDS. Each repairs setup with ECO_SETUP_MARGIN to spare, since the
 # nets that it changes are estimated until they are routed (run k6's kit
 # ECO lost 12 ps that way), and the whole block is routed again.

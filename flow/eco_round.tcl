@@ -31,6 +31,71 @@ proc aoa_eco::failing {side} {
   return [dict size $ends]
 }
 
+# Hold misses mended by slower threshold-voltage twins on their data paths.
+# A twin keeps the outline and pins, so the wires stand and the block needs no
+# new routing. A cell is swapped only where the worst setup path through it
+# keeps setup_floor to spare. Returns the cells swapped.
+proc aoa_eco::repair_hold_by_vt {margin setup_floor} {
+  variable scenes
+  set block [ord::get_db_block]
+  set swapped [dict create]
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    # The path objects go stale once timing changes, so names are taken first.
+    set paths {}
+    foreach {scene title} $scenes {
+      foreach end [find_timing_paths -scenes $scene -path_delay min -slack_max $margin \
+          -group_path_count 1000 -endpoint_path_count 1] {
+        set cells {}
+        foreach pin [[$end path] pins] {
+          set iterm [sta::sta_to_db_pin $pin]
+          if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+            lappend cells [[$iterm getInst] getName]
+          }
+        }
+        lappend paths $cells
+      }
+    }
+    if {[llength $paths] == 0} {
+      break
+    }
+    set changed 0
+    foreach cells $paths {
+      foreach name $cells {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        if {[dict exists $swapped $name] || [$master isSequential]
+            || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} {
+          continue
+        }
+        set twin [expr {$vt eq "SL" ? "${stem}L" : "${stem}R"}]
+        if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+          continue
+        }
+        set legal 1
+        foreach pattern $::env(DONT_USE_CELLS) {
+          if {[string match $pattern $twin]} {
+            set legal 0
+          }
+        }
+        set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+        set slack [get_property $output slack_max]
+        if {!$legal || $slack eq "" || ![string is double $slack] || $slack < $setup_floor} {
+          continue
+        }
+        replace_cell $name $twin
+        dict set swapped $name $twin
+        incr changed
+        break
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  utl::info FLW 980 "ECO: [dict size $swapped] cells on hold paths swapped for slower twins"
+  return [dict keys $swapped]
+}
+
 # Logic cells: neither macros, tap cells nor fill
 proc aoa_eco::logic_cell {inst} {
   set master [$inst getMaster]
@@ -208,7 +273,7 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
     check_placement
     global_connect
     write_db $out
-    utl::info FLW 1058 "ECO: no cell changed, routing kept, written $out"
+    utl::info FLW 1058 "ECO: no net to route again, routing kept, written $out"
     return
   }
 

@@ -22,18 +22,31 @@ aoa_eco::report start
 remove_fillers
 aoa_eco::snapshot
 
-# Each repair runs only where its checks fail. With every repair's margin
-# applied to a database that meets timing, a round would change cells, and
-# each round that changes cells routes the block again.
+# The repairs run only when a check fails. With their margins applied to a
+# database that meets timing, a round would change cells, and each round that
+# changes cells routes the block again. Once one check fails, every repair
+# runs with its margin, since the new routing moves every path: on run m15's
+# routed database one hold miss of 2.3 ps stood beside setup at +0.3 ps.
 set setup_fails [aoa_eco::failing max]
 set hold_fails [aoa_eco::failing min]
 set electrical_fails [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 1099 "ECO: $setup_fails setup and recovery, $hold_fails hold and removal, $electrical_fails electrical misses"
 
+# Hold alone: slower twins on the failing paths first, which need no new
+# routing. Run m15's routed database had one hold miss of 2.3 ps, which three
+# hold buffers would have mended at the cost of routing the block again.
+set kept {}
+if {$hold_fails > 0 && $setup_fails == 0 && $electrical_fails == 0} {
+  set kept [aoa_eco::repair_hold_by_vt $aoa_eco::hold_margin $::env(SETUP_SLACK_MARGIN)]
+  aoa_eco::report "hold by twins"
+  set hold_fails [aoa_eco::failing min]
+}
+set repair [expr {$setup_fails + $hold_fails + $electrical_fails > 0}]
+
 # Electrical
 # Clock feeds over the slew limit, 320 ps (the libraries' default_max_transition),
 # are buffered first, since clock nets are outside repair_design.
-if {$electrical_fails > 0} {
+if {$repair} {
   aoa_eco::repair_clock_feeds BUFx4_ASAP7_75t_L 320.0
   aoa_eco::report "clock feeds"
   repair_design -slew_margin $aoa_eco::slew_margin -verbose
@@ -44,7 +57,7 @@ if {$electrical_fails > 0} {
 # Setup
 # Buffers are kept, so that every port keeps its own buffer. Where setup
 # repair left slow edges, the electrical repair runs again.
-if {$setup_fails > 0} {
+if {$repair} {
   aoa_eco::repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -skip_buffer_removal -verbose
   aoa_eco::report setup
@@ -55,7 +68,7 @@ if {$setup_fails > 0} {
 }
 
 # Hold and removal, both modes at once
-if {$hold_fails > 0 || $setup_fails > 0 || $electrical_fails > 0} {
+if {$repair} {
   aoa_eco::repair_timing -hold -hold_margin $aoa_eco::hold_margin -verbose
   aoa_eco::repair_removal $aoa_eco::hold_margin BUFx2_ASAP7_75t_R
   aoa_eco::report hold
@@ -65,7 +78,7 @@ if {$hold_fails > 0 || $setup_fails > 0 || $electrical_fails > 0} {
 # After global routing, timing in this session was not reliable on run m4
 # (one report moved setup by +60 ps and hold by -54 ps at once in every
 # scene), so the next figures come from the routed database, extracted again.
-aoa_eco::place_and_route $::env(AOA_OUT) [env_var_equals AOA_ECO_STOP global_route]
+aoa_eco::place_and_route $::env(AOA_OUT) [env_var_equals AOA_ECO_STOP global_route] $kept
 if {![env_var_equals AOA_ECO_STOP global_route]} {
   aoa_eco::extract $::env(AOA_OUT) $::env(RCX_RULES) $::env(OBJECTS_DIR)/eco_timing_final.spef
   aoa_eco::report routed
