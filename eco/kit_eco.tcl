@@ -189,29 +189,49 @@ dict for {change count} $replaced {
 utl::info FLW 1063 "Kit ECO: [tcl::mathop::+ 0 {*}[dict values $found]] banned instances, [dict size $twins] of them replaced by a twin"
 aoa_eco::report "banned cells replaced"
 
-# Clock feeds over the slew limit, 320 ps (the libraries' default_max_transition);
-# clock nets are outside repair_design
-aoa_eco::repair_clock_feeds BUFx4_ASAP7_75t_L 320.0
-aoa_eco::report "clock feeds"
+# Where only twins replaced banned cells and no electrical limit fails,
+# threshold-voltage twins mend setup and hold first: they keep every wire, so
+# the block needs no new routing. Otherwise, or where they leave a miss,
+# every repair runs with its margin and the block is routed again.
+set others [expr {[tcl::mathop::+ 0 {*}[dict values $found]] - [dict size $twins]}]
+set setup_fails [aoa_eco::failing max]
+set hold_fails [aoa_eco::failing min]
+set electrical_fails [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 1099 "ECO: $setup_fails setup and recovery, $hold_fails hold and removal, $electrical_fails electrical misses"
+set swapped {}
+if {$others == 0 && $electrical_fails == 0 && $setup_fails + $hold_fails > 0} {
+  set swapped [aoa_eco::repair_by_twins $aoa_eco::twin_margin $aoa_eco::twin_margin]
+  aoa_eco::report twins
+  set setup_fails [aoa_eco::failing max]
+  set hold_fails [aoa_eco::failing min]
+}
+set repair [expr {$others + $setup_fails + $hold_fails + $electrical_fails > 0}]
 
-# Electrical
-repair_design -slew_margin $aoa_eco::slew_margin -verbose
-aoa_eco::report repair_design
+if {$repair} {
+  # Clock feeds over the slew limit, 320 ps (the libraries' default_max_transition);
+  # clock nets are outside repair_design
+  aoa_eco::repair_clock_feeds BUFx4_ASAP7_75t_L 320.0
+  aoa_eco::report "clock feeds"
 
-# Setup
-# Buffers are kept, so that no cell of the frozen database is removed.
-aoa_eco::repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_buffer_removal -verbose
-aoa_eco::report setup
+  # Electrical
+  repair_design -slew_margin $aoa_eco::slew_margin -verbose
+  aoa_eco::report repair_design
 
-# Electrical, where setup repair left slow edges
-repair_design -slew_margin $aoa_eco::slew_margin -verbose
-aoa_eco::report "repair_design again"
+  # Setup
+  # Buffers are kept, so that no cell of the frozen database is removed.
+  aoa_eco::repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -skip_buffer_removal -verbose
+  aoa_eco::report setup
 
-# Hold and removal, both modes at once
-aoa_eco::repair_timing -hold -hold_margin $aoa_eco::hold_margin -verbose
-aoa_eco::repair_removal $aoa_eco::hold_margin BUFx2_ASAP7_75t_R
-aoa_eco::report hold
+  # Electrical, where setup repair left slow edges
+  repair_design -slew_margin $aoa_eco::slew_margin -verbose
+  aoa_eco::report "repair_design again"
+
+  # Hold and removal, both modes at once
+  aoa_eco::repair_timing -hold -hold_margin $aoa_eco::hold_margin -verbose
+  aoa_eco::repair_removal $aoa_eco::hold_margin BUFx2_ASAP7_75t_R
+  aoa_eco::report hold
+}
 
 # A twin that a repair resized again counts as a change.
 set kept {}
@@ -220,6 +240,9 @@ dict for {name twin} $twins {
   if {$inst ne "NULL" && [[$inst getMaster] getName] eq $twin} {
     lappend kept $name
   }
+}
+if {!$repair} {
+  set kept [lsort -unique [concat $kept $swapped]]
 }
 aoa_eco::place_and_route $::env(AOA_OUT) [env_var_equals AOA_ECO_STOP global_route] $kept
 

@@ -16,6 +16,9 @@ namespace eval aoa_eco {
   # routed (up to 19 ps more). Pins within this share of the limit are
   # repaired too, in percent.
   variable slew_margin 10
+
+  # Twins change no wire, so their repairs keep only this much to spare.
+  variable twin_margin 5
 }
 
 # Endpoints that fail, over every scene
@@ -94,6 +97,36 @@ proc aoa_eco::repair_hold_by_vt {margin setup_floor} {
   }
   utl::info FLW 980 "ECO: [dict size $swapped] cells on hold paths swapped for slower twins"
   return [dict keys $swapped]
+}
+
+# Repair that keeps every outline, pin and wire: setup by faster
+# threshold-voltage twins, then hold by slower ones. Returns the cells whose
+# master changed, each for a twin of the same outline and pins.
+proc aoa_eco::repair_by_twins {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  if {[failing max] > 0} {
+    repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -verbose
+  }
+  repair_hold_by_vt $hold_margin $setup_margin
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name] || [dict get $before $name] eq $master} {
+      continue
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem] || ![string match "${stem}*" [dict get $before $name]]
+        || ![regexp {_ASAP7_75t_(SL|L|R)$} [dict get $before $name]]} {
+      utl::error FLW 981 "ECO: $name went from [dict get $before $name] to $master, which is no twin"
+    }
+    lappend swapped $name
+  }
+  utl::info FLW 982 "ECO: [llength $swapped] cells swapped for threshold-voltage twins"
+  return $swapped
 }
 
 # Logic cells: neither macros, tap cells nor fill

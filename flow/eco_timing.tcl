@@ -32,13 +32,16 @@ set hold_fails [aoa_eco::failing min]
 set electrical_fails [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 1099 "ECO: $setup_fails setup and recovery, $hold_fails hold and removal, $electrical_fails electrical misses"
 
-# Hold alone: slower twins on the failing paths first, which need no new
-# routing. Run m15's routed database had one hold miss of 2.3 ps, which three
-# hold buffers would have mended at the cost of routing the block again.
+# Where no electrical limit fails, threshold-voltage twins are tried first:
+# they keep every wire, so the block needs no new routing. Run m15's routed
+# database had setup +0.3 ps, no electrical miss and one hold miss of 2.3 ps,
+# which the hold repair mended with three buffers, and those would have routed
+# the whole block again. The twins' margins are small, since no wire changes.
 set kept {}
-if {$hold_fails > 0 && $setup_fails == 0 && $electrical_fails == 0} {
-  set kept [aoa_eco::repair_hold_by_vt $aoa_eco::hold_margin $::env(SETUP_SLACK_MARGIN)]
-  aoa_eco::report "hold by twins"
+if {$electrical_fails == 0 && $setup_fails + $hold_fails > 0} {
+  set kept [aoa_eco::repair_by_twins $aoa_eco::twin_margin $aoa_eco::twin_margin]
+  aoa_eco::report twins
+  set setup_fails [aoa_eco::failing max]
   set hold_fails [aoa_eco::failing min]
 }
 set repair [expr {$setup_fails + $hold_fails + $electrical_fails > 0}]
