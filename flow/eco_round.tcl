@@ -310,12 +310,12 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
     return
   }
 
-  # The block is routed again in detail from its guides by default
-  # (route_guides). AOA_ECO_ROUTE = held routes the changed nets and those
+  # The whole block is routed again by default (route_block, mode reroute).
+  # AOA_ECO_ROUTE = held routes the changed nets and those
   # beside changed cells with every other wire held, and AOA_ECO_ROUTE =
   # whole routes the changed nets in detail with every other wire kept.
-  set mode [expr {[env_var_exists_and_non_empty AOA_ECO_ROUTE] ? $::env(AOA_ECO_ROUTE) : "guides"}]
-  if {$mode ni {guides held whole}} {
+  set mode [expr {[env_var_exists_and_non_empty AOA_ECO_ROUTE] ? $::env(AOA_ECO_ROUTE) : "reroute"}]
+  if {$mode ni {reroute held whole}} {
     utl::error FLW 1097 "ECO: unknown routing mode $mode"
   }
   set held [expr {$mode eq "held"}]
@@ -331,6 +331,11 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
     release_nets [lsort -unique $cells]
   }
 
+  if {$mode eq "reroute" && !$stop_after_global_route} {
+    route_block $out
+    return
+  }
+
   # Global routing skips every net that has a wire, so it routes exactly the
   # nets above. Incremental mode does not serve here: started in a session
   # that read a routed database, it routed none of them on a test block.
@@ -342,10 +347,6 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
   }
   if {$held} {
     route_held $out
-    return
-  }
-  if {$mode eq "guides"} {
-    route_guides $out
     return
   }
 
@@ -402,23 +403,22 @@ proc aoa_eco::route_detail {} {
   utl::error FLW 1057 "ECO: detailed routing failed after [expr {$attempt - 1}] attempts"
 }
 
-# Detailed routing of the whole block from its guides, in a session of its
+# The whole block routed again, globally and in detail, in a session of its
 # own (flow/eco_route.tcl). Routed in place, with the other wires kept, the
 # router still takes the whole die through every iteration and stops on
 # pins of untouched nets that the kept wires leave without access
 # (DRT-1231, run m5); held as special wiring in a scratch session, the
 # other wires get no corner-spacing check (runs m11 to m14). With every
 # signal wire removed, pin access and every rule are as in the flow's own
-# detailed routing, and the unchanged nets keep their global routes.
-proc aoa_eco::route_guides {out} {
+# routing. Global routing in the round's own session, after its repairs,
+# stopped in a segmentation fault on run m15's final stage, so it runs in
+# the routing session too.
+proc aoa_eco::route_block {out} {
   set block [ord::get_db_block]
   set removed 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
-    }
-    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      utl::error FLW 1096 "ECO: net [$net getName] has no global route"
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -426,13 +426,13 @@ proc aoa_eco::route_guides {out} {
       incr removed
     }
   }
-  utl::info FLW 1094 "ECO: $removed signal wires removed, the block is routed again from its guides"
-  set prefix $::env(OBJECTS_DIR)/eco_guides
+  utl::info FLW 1094 "ECO: $removed signal wires removed, the block is routed again"
+  set prefix $::env(OBJECTS_DIR)/eco_reroute
   write_db $prefix.odb
   set start [clock seconds]
   if {[catch {exec env AOA_ODB=$prefix.odb AOA_OUT=$out $::env(OPENROAD_EXE) -no_init -no_splash -exit \
         flow/eco_route.tcl >@ stdout 2>@ stderr} message]} {
-    utl::error FLW 1095 "ECO: routing from guides failed: $message"
+    utl::error FLW 1095 "ECO: routing of the whole block failed: $message"
   }
   file delete $prefix.odb
   utl::info FLW 1055 "ECO: written $out, routed in [expr {([clock seconds] - $start) / 60}] min"

@@ -1,4 +1,4 @@
-# ECO routing: the whole block in detail from its guides, then fill
+# ECO routing: the whole block, globally and in detail, then fill
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source flow/eco_round.tcl
@@ -7,6 +7,7 @@ read_db $::env(AOA_ODB)
 set_thread_count $::env(NUM_CORES)
 source $::env(FASTROUTE_TCL)
 
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 aoa_eco::route_detail
 filler_placement $::env(FILL_CELLS)
 check_placement
