@@ -282,15 +282,15 @@ signoff-eco: eco
 # The release's sign-off, from an empty build folder or resumed through the
 # stamps. The kit ECO, whose detailed routing peaks near 44 GB, runs beside
 # the frozen block's views only; the two sign-off runs (about 20 GB each)
-# and the ECO's views then run side by side. Every step runs even when
-# another fails, and the target fails if any did. Start and end times go to
+# and the ECO's views then run side by side. Every step after the final
+# stage runs even when another fails, and the target fails if any did. Start and end times go to
 # build/signoff_times.txt.
 SIGNOFF_STEP = $(MAKE) --no-print-directory $(1) > $(BUILD)/make_$(1).log 2>&1
 signoff:
 	mkdir -p $(BUILD)
 	echo "start $$(date -u +%FT%TZ) $$(git rev-parse --short HEAD 2>/dev/null)" >> $(BUILD)/signoff_times.txt
 	status=0; \
-	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory final || { echo "final failed $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; exit 1; }; \
 	echo "final $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
 	$(call SIGNOFF_STEP,eco) & eco=$$!; \
 	$(call SIGNOFF_STEP,views) || status=1; \
