@@ -151,7 +151,7 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 # Scripted ECO on the routed database. A timing round times both modes on
 # extracted parasitics and repairs what fails there (slew, capacitance,
 # setup, hold, removal); when it changes cells, the block is routed again
-# in detail from its guides (flow/eco_timing.tcl, flow/eco_route.tcl). Then
+# globally and in detail (flow/eco_timing.tcl, flow/eco_route.tcl). Then
 # internal nets that carry a port's name are renamed (connectivity and
 # wiring unchanged), since the netlist writer would join them to the port.
 # It writes the level's final database and GDS.

@@ -289,7 +289,7 @@ kept here with the fix and the run or test that closes each.
        m14, 1,004 and 343 on run k6).
      - Serious
      - Every round that changes cells removes every signal wire and routes
-       the block again in detail from its guides, in a session of its own.
+       the whole block again, globally and in detail, in a session of its own.
        The held routing stays as an option.
      - run e1 (a small block: held routing leaves M2.S.6 and M3.S.6, routing
        from guides none); ``routing`` and ``drc`` on run m15's databases

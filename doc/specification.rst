@@ -1166,7 +1166,9 @@ The tree stage and global route time only the functional mode, in which the
 resets have no hold check, so the tree stage's removal repair opens both modes
 as the ECO rounds do. The ECO rounds' setup margin covers the nets that they
 change, estimated until routed (run k6 lost 12 ps that way), and the spread of
-a whole detailed route from the same guides.
+routing the whole block again. Where no electrical limit fails, a round tries
+threshold-voltage twins first (5 ps to spare), which keep every wire, so that
+it changes no routing when they mend every miss.
 
 Each stage's arrivals are compared by the project's own clock report: the tree
 stage writes the arrival at every register clock pin on its estimates, and

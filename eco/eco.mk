@@ -29,11 +29,10 @@ eco: $(ECO_OUT)/final.gds $(ECO_OUT)/synth.v
 $(ECO_START) $(ECO_SYNTH): | $(ECO_START_TARGET)
 
 # Setup is repaired with 20 ps to spare, because the changed nets are
-# estimated until they are routed, and every net is routed again from its
-# guides. On run m14's database the kit ECO read +0.1 ps placed and -0.9 ps
-# routed without a margin (run k5), and +10.1 and -1.9 ps with 10 ps (run
-# k6), 12 ps lost with only the changed nets routed again; a whole detailed
-# route from the same guides moved slack by up to 7 ps on a smaller block.
+# estimated until they are routed, and every net is routed again. On run
+# m14's database the kit ECO read +0.1 ps placed and -0.9 ps routed without
+# a margin (run k5), and +10.1 and -1.9 ps with 10 ps (run k6): 12 ps lost
+# with only the changed nets routed again.
 # The kit ECO is the first round. Timing rounds on the kit's parasitics then
 # follow, as in the final stage, until one changes no cell (FLW-1058), at
 # most KIT_ECO_ROUNDS in all: with the margin, run k6 still read +10.1 ps

@@ -20,9 +20,11 @@ changes in six places:
   and the electrical repair at global route a 25% slew margin, from run m14's
   global-route to routed correlation (specification, section Repair
   margins). The tree stage repairs removal in ``shift`` with both modes open.
-- Each final-stage round repairs only what fails, with 20 ps of setup margin,
-  and a round that changes cells routes the block again in detail from its
-  guides (run e1).
+- Each final-stage round repairs only when a check fails, first with
+  threshold-voltage twins, which keep every wire, then with every repair and
+  its margins (20 ps of setup); a round that changes other cells routes the
+  whole block again, globally and in detail, in a session of its own (run e1
+  tried the detailed part on a small block).
 - The kit ECO's rounds resume after a session's end, as the final stage's do.
 
 Stages before detailed routing

@@ -48,9 +48,10 @@ and the ECO rounds) as run m15. Against release 1.0 its flow:
 - repairs before routing with margins set from run m14's global-route to
   routed correlation (setup 20 ps, slew 25%), and repairs `shift` removal
   at the tree stage;
-- routes every ECO round that changes cells as a whole detailed route from
-  the guides, in place of the held routing, and repairs in a round only what
-  fails.
+- repairs in an ECO round only when a check fails, first with
+  threshold-voltage twins, which keep every wire; a round that changes other
+  cells routes the whole block again, globally and in detail, in place of
+  the held routing.
 
 Closed in release 1.0 and kept: setup and hold at every corner in both modes,
 electrical limits, clock slew and port skew, the bench, coverage and
@@ -61,8 +62,8 @@ are in [Runs](runs/index.rst), section History.
 Open, each with its row in `signoff/pending` where sign-off reports it:
 
 - `routing` and `drc` on both databases of release 1.0 (corner-spacing
-  markers from the held ECO routing); the routing from guides is first used
-  in run m15.
+  markers from the held ECO routing); routing the whole block again is first
+  used in run m15.
 - Macro hold buffers: 1,128 at the 1,842 macro inputs of run m14, up to 2.8
   a pin at `u_meas_4`.
 - Detailed routing peaks at 44.2 GB (run m14), above the 36 GB aimed at.
