@@ -73,7 +73,56 @@ The flow reached detailed routing 1 h 10 min after the start (run m14:
      - 48 min 38 s
      - 34 min 22 s
 
-Detailed routing started at 22:50 UTC on 14 threads.
+``make macro-clock`` on the global-route database finds no hold buffer at any
+of the 1,842 macro inputs (run m14: 1,128). The leads there (early
+registers against the macro clock, as the report reads them) run from 99.2 ps
+(the upper basis SRAM) to 156.9 ps (``u_meas_2``).
+
+Detailed routing and the routed database
+========================================
+
+Detailed routing started at 22:50 UTC on 14 threads and ended after
+1 h 33 min (run m14: 2 h 45 min) with no violation, at a peak of 45.1 GB:
+
+.. code-block:: text
+
+   iteration    0       1      2     3    4
+   violations   43,877  5,378  3,411 122  0
+   minutes      23      30     21    13   6
+
+The final stage's first round read the routed database on extracted
+parasitics (run m14's routed database in brackets):
+
+.. code-block:: text
+
+   func SS:  setup  +0.3 ps (-12.7, 13 endpoints)   hold -2.3 ps, 1 endpoint
+   func FF:  setup +253.0 ps                          hold +3.5 ps
+   shift:    removal +23.9 ps at SS, +5.7 ps at FF (-55.3 ps)
+   electrical: 0 pins over a limit (54)
+
+The one hold miss is ``u_meas_buffer.u_meas_0.u_macro/wd_in[21]`` at SS,
+behind one inverter.
+
+Final stage
+===========
+
+The final stage was started three times within the run, each time from the
+routed database, after a change to its scripts:
+
+- The first round, as committed at the start, mended the hold miss with
+  three buffers and began to route the whole block again for them. It was
+  stopped, and rounds whose only misses are hold now try slower
+  threshold-voltage twins first (commit ``8f03ef5``), then setup and hold
+  twins where no electrical limit fails (``6a9334f``).
+- On the second start the twins (4 cells) left the miss at
+  ``u_meas_0``, whose path holds only an inverter that has no slower twin,
+  so every repair ran (8 slew buffers, 1 setup buffer and 5 resizes, 1 hold
+  buffer) and 38 nets were left to route. Global routing in the round's
+  session then stopped in a segmentation fault
+  (``GlobalRouter::findNetsObstructions``).
+- The third start (``make signoff`` at ``193dc98``, 01:08 UTC) routes the
+  block in a session of its own, globally and in detail (commit
+  ``9c9023f``).
 
 The removal repair at the tree stage opens the database in its own session,
 which estimates clock wires at the platform's resistance, where the tree stage
