@@ -34,6 +34,47 @@ proc aoa_eco::failing {side} {
   return [dict size $ends]
 }
 
+# Cells of the data path that ends at an endpoint pin, traced back through
+# each cell's input with the least hold slack, up to a register or a port.
+# Path objects from the timer are not used here: held across timing updates
+# they crashed the session.
+proc aoa_eco::hold_path_cells {iterm} {
+  set cells {}
+  for {set depth 0} {$depth < 32 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      break
+    }
+    lappend cells [$inst getName]
+    set iterm NULL
+    set worst 1e9
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [get_pins "[$inst getName]/[[$input getMTerm] getName]"] slack_min]
+      if {$slack ne "" && [string is double $slack] && $slack < $worst} {
+        set worst $slack
+        set iterm $input
+      }
+    }
+  }
+  return $cells
+}
+
 # Hold misses mended by slower threshold-voltage twins on their data paths.
 # A twin keeps the outline and pins, so the wires stand and the block needs no
 # new routing. A cell is swapped only where the worst setup path through it
@@ -43,31 +84,25 @@ proc aoa_eco::repair_hold_by_vt {margin setup_floor} {
   set block [ord::get_db_block]
   set swapped [dict create]
   for {set pass 1} {$pass <= 10} {incr pass} {
-    # The path objects go stale once timing changes, so names are taken first.
-    set paths {}
+    set endpoints [dict create]
     foreach {scene title} $scenes {
       foreach end [find_timing_paths -scenes $scene -path_delay min -slack_max $margin \
           -group_path_count 1000 -endpoint_path_count 1] {
-        set cells {}
-        foreach pin [[$end path] pins] {
-          set iterm [sta::sta_to_db_pin $pin]
-          if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
-            lappend cells [[$iterm getInst] getName]
-          }
+        set iterm [sta::sta_to_db_pin [$end pin]]
+        if {$iterm ne "NULL"} {
+          dict set endpoints $iterm 1
         }
-        lappend paths $cells
       }
     }
-    if {[llength $paths] == 0} {
+    if {[dict size $endpoints] == 0} {
       break
     }
     set changed 0
-    foreach cells $paths {
-      foreach name $cells {
+    foreach endpoint [dict keys $endpoints] {
+      foreach name [hold_path_cells $endpoint] {
         set inst [$block findInst $name]
         set master [$inst getMaster]
-        if {[dict exists $swapped $name] || [$master isSequential]
-            || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} {
+        if {[dict exists $swapped $name] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} {
           continue
         }
         set twin [expr {$vt eq "SL" ? "${stem}L" : "${stem}R"}]
