@@ -32,26 +32,37 @@ their records are listed in [Runs](runs/index.rst).
 Release 1.0 (tag `v1.0`, commit `d7507e3`) is not signed off. Its frozen
 block is run m14 (`make final` of `a56d3d5`) and its kit-update ECO
 database run k6 (the ECO scripts of `0cbee1d` on run m14's database). Both
-pass `slack`, `electrical`, `clocks`, `lvs`, `equiv` and `gatesim`; both miss
-`routing` and `drc` on corner-spacing markers from the held ECO routing, and
-`rtl` on 84 constant correlator bits. The table below gives their figures.
+pass `slack`, `electrical`, `clocks`, `lvs`, `equiv` and `gatesim`, and
+both miss `routing` and `drc` on corner-spacing markers from the held ECO
+routing. With the RTL of this commit, `rtl` passes on both. The table
+below gives their figures.
 
-Release 1.1 is being built by one `make signoff`, started at commit
-`3ea9b18` from an empty build folder on 8 threads (14 for detailed routing
-and the ECO rounds) as run m15. Against release 1.0 its flow:
+Release 1.1 is being built as run m15 by `make signoff` from an empty build
+folder (8 threads, 14 for detailed routing and the final stage's rounds),
+started at commit `3ea9b18` and, after changes to the final stage's
+scripts only, started again at `193dc98` and `c8e8b9e` on the same build
+folder, whose stages up to the final stage kept their stamps (record: Run
+m15). Its flow, against release 1.0:
 
 - registers only the correlator lanes' information bits (`make lane-proof`
-  proves the change), so `rtl` passes on run m14's database with this RTL;
-- applies the don't-use list before every repair, so no SLVT flop enters;
-- corrects each macro's clock lead at the tree stage by measurement, with the
-  lead read as the hold check reads it;
-- repairs before routing with margins set from run m14's global-route to
+  proves the change);
+- applies the don't-use list before every repair: no SLVT flop at global
+  route (run m14: 333);
+- corrects each macro's clock lead at the tree stage by measurement, with
+  the lead read as the hold check reads it: no hold buffer at the macro
+  inputs at global route (run m14: 1,128);
+- repairs before routing with margins from run m14's global-route to
   routed correlation (setup 20 ps, slew 25%), and repairs `shift` removal
-  at the tree stage;
+  at the tree stage: the routed database reads setup +0.3 ps, no electrical
+  miss and one hold miss of 2.3 ps (run m14: -12.7 ps, 54 slew misses,
+  removal -55.3 ps);
 - repairs in an ECO round only when a check fails, first with
-  threshold-voltage twins, which keep every wire; a round that changes other
-  cells routes the whole block again, globally and in detail, in place of
-  the held routing.
+  threshold-voltage twins, which keep every wire; a round that changes
+  other cells routes the whole block again, globally and in detail, in
+  place of the held routing.
+
+At this commit run m15 has reached its final stage, whose first round is
+routing the block again; its sign-off has not run.
 
 Closed in release 1.0 and kept: setup and hold at every corner in both modes,
 electrical limits, clock slew and port skew, the bench, coverage and
@@ -64,10 +75,9 @@ Open, each with its row in `signoff/pending` where sign-off reports it:
 - `routing` and `drc` on both databases of release 1.0 (corner-spacing
   markers from the held ECO routing); routing the whole block again is first
   used in run m15.
-- Macro hold buffers: 1,128 at the 1,842 macro inputs of run m14, up to 2.8
-  a pin at `u_meas_4`.
-- Detailed routing peaks at 44.2 GB (run m14), above the 36 GB aimed at.
-- Release 1.1's `make signoff` has not yet ended.
+- Detailed routing peaks at 45.1 GB (run m15), above the 36 GB aimed at.
+- Release 1.1's `make signoff` has not yet ended, so run m15 has no sign-off
+  figure yet.
 
 ## Targets and measured results
 
