@@ -120,7 +120,11 @@ proc aoa_eco::repair_hold_by_vt {margin setup_floor} {
         if {!$legal || $slack eq "" || ![string is double $slack] || $slack < $setup_floor} {
           continue
         }
-        replace_cell $name $twin
+        # The database swaps the master, as the kit ECO's twins do; the
+        # timer's replace_cell crashed the next timing report on run m15.
+        if {![$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+          continue
+        }
         dict set swapped $name $twin
         incr changed
         break
