@@ -200,10 +200,12 @@ set electrical_fails [expr {[sta::max_slew_violation_count] + [sta::max_capacita
 utl::info FLW 1099 "ECO: $setup_fails setup and recovery, $hold_fails hold and removal, $electrical_fails electrical misses"
 set swapped {}
 if {$others == 0 && $electrical_fails == 0 && $setup_fails + $hold_fails > 0} {
+  set_thread_count 1
   set swapped [aoa_eco::repair_by_twins $aoa_eco::twin_margin $aoa_eco::twin_margin]
   aoa_eco::report twins
   set setup_fails [aoa_eco::failing max]
   set hold_fails [aoa_eco::failing min]
+  set_thread_count $::env(NUM_CORES)
 }
 set repair [expr {$others + $setup_fails + $hold_fails + $electrical_fails > 0}]
 

@@ -37,12 +37,16 @@ utl::info FLW 1099 "ECO: $setup_fails setup and recovery, $hold_fails hold and r
 # database had setup +0.3 ps, no electrical miss and one hold miss of 2.3 ps,
 # which the hold repair mended with three buffers, and those would have routed
 # the whole block again. The twins' margins are small, since no wire changes.
+# The first timing update after the swaps crashed twice on 14 threads on run
+# m15 and passed on 4, so the twins are timed on one thread.
 set kept {}
 if {$electrical_fails == 0 && $setup_fails + $hold_fails > 0} {
+  set_thread_count 1
   set kept [aoa_eco::repair_by_twins $aoa_eco::twin_margin $aoa_eco::twin_margin]
   aoa_eco::report twins
   set setup_fails [aoa_eco::failing max]
   set hold_fails [aoa_eco::failing min]
+  set_thread_count $::env(NUM_CORES)
 }
 set repair [expr {$setup_fails + $hold_fails + $electrical_fails > 0}]
 
