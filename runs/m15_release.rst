@@ -120,9 +120,16 @@ routed database, after a change to its scripts:
   buffer) and 38 nets were left to route. Global routing in the round's
   session then stopped in a segmentation fault
   (``GlobalRouter::findNetsObstructions``).
-- The third start (``make signoff`` at ``193dc98``, 01:08 UTC) routes the
-  block in a session of its own, globally and in detail (commit
-  ``9c9023f``).
+- The third start (``make signoff`` at ``193dc98``) routes the block in a
+  session of its own, globally and in detail (commit ``9c9023f``). It
+  stopped in a segmentation fault in the first timing report after the hold
+  twins, and so did the fourth (``c8e8b9e``, the hold path traced through
+  the netlist rather than the timer's path objects) and the fifth
+  (``3a79a1a``, the master swapped in the database rather than by
+  ``replace_cell``). The same steps, run on the same database under gdb on
+  4 threads, passed: one cell swapped, FF hold +3.5 to +3.7 ps, the SS miss
+  unchanged.
+- The sixth start (``21656fc``, 01:42 UTC) times the twins on one thread.
 
 The removal repair at the tree stage opens the database in its own session,
 which estimates clock wires at the platform's resistance, where the tree stage
