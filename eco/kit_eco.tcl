@@ -198,8 +198,10 @@ set setup_fails [aoa_eco::failing max]
 set hold_fails [aoa_eco::failing min]
 set electrical_fails [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 1099 "ECO: $setup_fails setup and recovery, $hold_fails hold and removal, $electrical_fails electrical misses"
+# The twins are tried only with AOA_ECO_TWINS = 1 (the final stage's
+# script, flow/eco_timing.tcl, gives the reason).
 set swapped {}
-if {$others == 0 && $electrical_fails == 0 && $setup_fails + $hold_fails > 0} {
+if {[env_var_equals AOA_ECO_TWINS 1] && $others == 0 && $electrical_fails == 0 && $setup_fails + $hold_fails > 0} {
   set_thread_count 1
   set swapped [aoa_eco::repair_by_twins $aoa_eco::twin_margin $aoa_eco::twin_margin]
   aoa_eco::report twins

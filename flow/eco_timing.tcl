@@ -37,10 +37,11 @@ utl::info FLW 1099 "ECO: $setup_fails setup and recovery, $hold_fails hold and r
 # database had setup +0.3 ps, no electrical miss and one hold miss of 2.3 ps,
 # which the hold repair mended with three buffers, and those would have routed
 # the whole block again. The twins' margins are small, since no wire changes.
-# The first timing update after the swaps crashed twice on 14 threads on run
-# m15 and passed on 4, so the twins are timed on one thread.
+# The twins are tried only with AOA_ECO_TWINS = 1. On run m15 the first
+# timing update after the swaps crashed twice on 14 threads and passed on
+# one, and the next repair then crashed on 14 (not traced).
 set kept {}
-if {$electrical_fails == 0 && $setup_fails + $hold_fails > 0} {
+if {[env_var_equals AOA_ECO_TWINS 1] && $electrical_fails == 0 && $setup_fails + $hold_fails > 0} {
   set_thread_count 1
   set kept [aoa_eco::repair_by_twins $aoa_eco::twin_margin $aoa_eco::twin_margin]
   aoa_eco::report twins
