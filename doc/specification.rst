@@ -1166,9 +1166,10 @@ The tree stage and global route time only the functional mode, in which the
 resets have no hold check, so the tree stage's removal repair opens both modes
 as the ECO rounds do. The ECO rounds' setup margin covers the nets that they
 change, estimated until routed (run k6 lost 12 ps that way), and the spread of
-routing the whole block again. Where no electrical limit fails, a round tries
-threshold-voltage twins first (5 ps to spare), which keep every wire, so that
-it changes no routing when they mend every miss.
+routing the whole block again. Threshold-voltage twins, which keep every wire,
+can mend setup and hold first (``AOA_ECO_TWINS=1``, 5 ps to spare), so that a
+round changes no routing when they mend every miss. They are off by default,
+since on run m15 the repair after them stopped in a segmentation fault.
 
 Each stage's arrivals are compared by the project's own clock report: the tree
 stage writes the arrival at every register clock pin on its estimates, and

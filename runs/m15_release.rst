@@ -20,11 +20,10 @@ changes in six places:
   and the electrical repair at global route a 25% slew margin, from run m14's
   global-route to routed correlation (specification, section Repair
   margins). The tree stage repairs removal in ``shift`` with both modes open.
-- Each final-stage round repairs only when a check fails, first with
-  threshold-voltage twins, which keep every wire, then with every repair and
-  its margins (20 ps of setup); a round that changes other cells routes the
-  whole block again, globally and in detail, in a session of its own (run e1
-  tried the detailed part on a small block).
+- Each final-stage round repairs only when a check fails, then with every
+  repair and its margins (20 ps of setup), and a round that changes cells
+  routes the whole block again, globally and in detail, in a session of its
+  own (run e1 tried the detailed part on a small block).
 - The kit ECO's rounds resume after a session's end, as the final stage's do.
 
 Stages before detailed routing
@@ -129,7 +128,12 @@ routed database, after a change to its scripts:
   ``replace_cell``). The same steps, run on the same database under gdb on
   4 threads, passed: one cell swapped, FF hold +3.5 to +3.7 ps, the SS miss
   unchanged.
-- The sixth start (``21656fc``, 01:42 UTC) times the twins on one thread.
+- The sixth start (``21656fc``) timed the twins on one thread, which
+  passed, and then stopped in a segmentation fault in the first electrical
+  repair after them, on 14 threads. The cause was not traced.
+- The seventh start (``96ed2ab``, 01:50 UTC) leaves the twins out
+  (``AOA_ECO_TWINS`` unset): the round runs every repair and routes the
+  block again.
 
 The removal repair at the tree stage opens the database in its own session,
 which estimates clock wires at the platform's resistance, where the tree stage

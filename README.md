@@ -56,10 +56,11 @@ m15). Its flow, against release 1.0:
   at the tree stage: the routed database reads setup +0.3 ps, no electrical
   miss and one hold miss of 2.3 ps (run m14: -12.7 ps, 54 slew misses,
   removal -55.3 ps);
-- repairs in an ECO round only when a check fails, first with
-  threshold-voltage twins, which keep every wire; a round that changes
-  other cells routes the whole block again, globally and in detail, in
-  place of the held routing.
+- repairs in an ECO round only when a check fails, and a round that
+  changes cells routes the whole block again, globally and in detail, in
+  place of the held routing. Threshold-voltage twins, which keep every
+  wire, can be tried first (`AOA_ECO_TWINS=1`); they are off, since the
+  repair after them crashed on run m15.
 
 At this commit run m15 has reached its final stage, whose first round is
 routing the block again; its sign-off has not run.
