@@ -522,17 +522,17 @@ this folder.
      - Run e1: ECO routing modes replayed on a small block
    * - m15
      - ``3ea9b18``: release 1.1's ``make signoff`` from an empty build folder
-     - running (the tree stage done at landing)
+     - detailed routing to no violation (1 h 33 min, 45.1 GB); routed setup +0.3 ps, one hold miss of 2.3 ps, no electrical miss; the final stage's first round was routing the block again when the session ended
+     - +18.0 at global route (20 ps margin); +0.3 routed
+     - 0 routed
+     - -2.3 routed (one endpoint, SS)
+     - 0
      -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - Run m15 (record to come)
+     - 135,650 (synthesis), 158,430 instances at global route
+     - 523.6 to 569.0 / 235.2 to 262.2 (global route)
+     - 309 at global route; 0 at the macro inputs
+     - 45.1 GB (14 threads)
+     - Run m15: release 1.1, one make signoff from an empty build folder
 
 History
 =======

@@ -132,8 +132,21 @@ routed database, after a change to its scripts:
   passed, and then stopped in a segmentation fault in the first electrical
   repair after them, on 14 threads. The cause was not traced.
 - The seventh start (``96ed2ab``, 01:50 UTC) leaves the twins out
-  (``AOA_ECO_TWINS`` unset): the round runs every repair and routes the
-  block again.
+  (``AOA_ECO_TWINS`` unset). The round ran every repair (8 slew buffers with
+  the 10% margin, 1 setup buffer and 4 resizes for the 20 ps margin, 3 hold
+  buffers), which changed 16 cells and left 42 nets to route, removed all
+  149,287 signal wires and handed the block to ``flow/eco_route.tcl``, whose
+  global routing took 28 s. Its detailed routing was under way at 02:00 UTC
+  and was stopped when the session ended, before it could finish.
+
+What was not done
+=================
+
+Run m15 has no final database yet, so it has no sign-off, no kit ECO and no
+views. ``make signoff`` in the same build folder resumes it from the final
+stage's first round, since every stage before keeps its stamp. The final
+stage's rounds, the kit ECO and both sign-off runs need about five hours on
+this machine, with the block routed again once in each configuration.
 
 The removal repair at the tree stage opens the database in its own session,
 which estimates clock wires at the platform's resistance, where the tree stage
