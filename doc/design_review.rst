@@ -301,8 +301,9 @@ kept here with the fix and the run or test that closes each.
      - Margins before routing from run m14's global-route to routed
        correlation: setup 20 ps, slew 25%. The tree stage repairs removal with
        both modes open. ECO rounds repair only what fails.
-     - specification, section Repair margins; run m15's routed database and
-       the cells its final stage changes
+     - specification, section Repair margins; run m15's routed database
+       (setup +0.3 ps, removal met, no electrical miss, one hold miss of
+       2.3 ps); the cells its final stage changes are still to come
    * - H-3. Sign-off's ``rtl`` check finds 84 registers that never change,
        the correlator lanes' sum bits 31:25, which synthesis removes.
      - Minor
@@ -318,13 +319,17 @@ kept here with the fix and the run or test that closes each.
        where the flow's detailed-placement step had not applied it; the later
        stages only spread that first SLVT flop through the resizer's twin
        lists. The final check fails on any SLVT sequential cell.
-     - ``make check-final-selftest``; the final check on run m15
+     - ``make check-final-selftest``; run m15: no SLVT flop at placement or
+       at global route (run m14: 91 and 333); the final check on its final
+       database is still to come
    * - H-5. 1,128 hold buffers stand at the 1,842 macro inputs, 390 of them
        at ``u_meas_4``.
      - Minor
      - The tree stage corrects each macro's lead by measurement, with the lead
        read as the hold check reads it.
-     - trial c2 at global route; ``make macro-clock`` on run m15
+     - trial c2 and run m15 at global route: no hold buffer at any macro
+       input (``make macro-clock``); run m15's routed database has one hold
+       miss at a macro input, ``u_meas_0``'s ``wd_in[21]``
    * - H-6. Release 1.0's figures come from steps run at three commits, with
        results copied between build folders.
      - Serious
