@@ -522,7 +522,7 @@ this folder.
      - Run e1: ECO routing modes replayed on a small block
    * - m15
      - ``3ea9b18``: release 1.1's ``make signoff`` from an empty build folder
-     - detailed routing to no violation (1 h 33 min, 45.1 GB); routed setup +0.3 ps, one hold miss of 2.3 ps, no electrical miss; the final stage's first round was routing the block again when the session ended
+     - detailed routing to no violation (1 h 33 min, 45.1 GB); routed setup +0.3 ps, one hold miss of 2.3 ps, no electrical miss; the final stage's first round changed 16 cells; its routing of the whole block was stopped, since it could not end within the session
      - +18.0 at global route (20 ps margin); +0.3 routed
      - 0 routed
      - -2.3 routed (one endpoint, SS)

@@ -136,8 +136,9 @@ routed database, after a change to its scripts:
   the 10% margin, 1 setup buffer and 4 resizes for the 20 ps margin, 3 hold
   buffers), which changed 16 cells and left 42 nets to route, removed all
   149,287 signal wires and handed the block to ``flow/eco_route.tcl``, whose
-  global routing took 28 s. Its detailed routing was under way at 02:00 UTC
-  and was stopped when the session ended, before it could finish.
+  global routing took 28 s. Its detailed routing, which takes about 1 h
+  35 min, could not end within the session, so it was stopped by hand at
+  02:01 UTC.
 
 What was not done
 =================

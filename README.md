@@ -62,8 +62,9 @@ m15). Its flow, against release 1.0:
   wire, can be tried first (`AOA_ECO_TWINS=1`); they are off, since the
   repair after them crashed on run m15.
 
-At this commit run m15 has reached its final stage, whose first round is
-routing the block again; its sign-off has not run.
+At this commit run m15 has reached its final stage. The first round
+changed 16 cells, and its routing of the whole block was stopped because it
+could not end within the session. Sign-off has not run.
 
 Closed in release 1.0 and kept: setup and hold at every corner in both modes,
 electrical limits, clock slew and port skew, the bench, coverage and
