@@ -130,7 +130,9 @@ routed database, after a change to its scripts:
   unchanged.
 - The sixth start (``21656fc``) timed the twins on one thread, which
   passed, and then stopped in a segmentation fault in the first electrical
-  repair after them, on 14 threads. The cause was not traced.
+  repair after them, on 14 threads. The same steps under gdb on 14 threads
+  (twins, report, electrical repair) then passed, so the fault does not
+  repeat at will. The cause was not traced.
 - The seventh start (``96ed2ab``, 01:50 UTC) leaves the twins out
   (``AOA_ECO_TWINS`` unset). The round ran every repair (8 slew buffers with
   the 10% margin, 1 setup buffer and 4 resizes for the 20 ps margin, 3 hold
