@@ -11,7 +11,10 @@ ECO_SYNTH        ?= $(BUILD)/dursley_aoa/synth.v
 KIT              ?= $(BUILD)/kit
 KIT_TARGET       ?= kit-update
 
-ECO_CORES   ?= 8
+# The kit ECO runs beside the frozen views (2 threads) in make signoff, and
+# its rounds route the whole block again: 12 threads keep the machine's 15
+# cores busy without oversubscribing them. Runs repeat at a fixed count.
+ECO_CORES   ?= 12
 ECO_SETUP_MARGIN ?= 20
 ECO_OUT     := $(BUILD)/eco
 ECO_WORK    := $(ECO_OUT)/orfs

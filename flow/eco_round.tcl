@@ -19,6 +19,15 @@ namespace eval aoa_eco {
 
   # Twins change no wire, so their repairs keep only this much to spare.
   variable twin_margin 5
+
+  # Last iteration of the ECO's detailed routing. The flow's own routing
+  # stops after iteration 6 (flow/route.mk) for its run time; on run m15 it
+  # reached no violation at iteration 4, but the final stage's routing of the
+  # whole block ended iteration 6 with 6 spacing violations (signal wires
+  # against supply vias on M2 and M3), the same 6 as after iteration 5. The
+  # iterations after the first few work only around what is left, about a
+  # minute each here, and the router stops as soon as none is left.
+  variable drt_end_iteration 30
 }
 
 # Endpoints that fail, over every scene
@@ -412,7 +421,7 @@ proc aoa_eco::route_detail {} {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend arguments -droute_end_iter $aoa_eco::drt_end_iteration
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set failed [catch {tee -variable log [list detailed_route {*}$arguments]} message]
