@@ -1171,6 +1171,15 @@ can mend setup and hold first (``AOA_ECO_TWINS=1``, 5 ps to spare), so that a
 round changes no routing when they mend every miss. They are off by default,
 since on run m15 the repair after them stopped in a segmentation fault.
 
+An ECO round that routes the whole block again runs detailed routing up to
+iteration 30, where the flow's own routing stops after iteration 6 for its run
+time; the router stops as soon as no violation is left. On run m15 the final
+stage's routing ended iteration 6 with the same 6 spacing violations against the
+supply grid as after iteration 5, where the flow's own routing of the block had
+reached none at iteration 4. Repairing them with every other wire kept did not
+serve: the router then visits every tile again and stopped on a pin without
+access (the record of run m15).
+
 Each stage's arrivals are compared by the project's own clock report: the tree
 stage writes the arrival at every register clock pin on its estimates, and
 global routing writes them again on its own parasitics. In run m5 global routing

@@ -142,6 +142,79 @@ routed database, after a change to its scripts:
   35 min, could not end within the session, so it was stopped by hand at
   02:01 UTC.
 
+Eighth start: the whole block routed again
+==========================================
+
+``make signoff`` at ``4f505e1`` (2026-12-28 02:23 UTC) resumed the final stage
+from the routed database. Its first round ran the same repairs as the seventh
+start (16 cells changed, 42 nets), removed all 149,287 signal wires and routed
+the block in a session of its own in 102 min: global routing 29 s, no
+overflow; detailed routing 1 h 38 min on 14 threads at a 46.5 GB peak.
+
+.. code-block:: text
+
+   iteration    0       1      2      3    4    5   6
+   violations   41,434  5,418  3,464  82   11   6   6
+
+Detailed routing stopped at the flow's last iteration (6) with 6 violations,
+the same 6 as after iteration 5, where the flow's own routing of the block
+had reached none at iteration 4:
+
+- metal spacing on M3 between ``net3643``, ``_008584_``, ``scan_en_net_1_90``
+  and the root net of a lower Gram-Schmidt residual entry clock, each against ``VSS``;
+- metal spacing on M2 between the root net of the upper dictionary's read
+  clock and ``VDD``;
+- cut spacing on V3 at ``scan_en_net_1_761``.
+
+The second round read every check met on extracted parasitics and changed
+nothing (FLW-1058):
+
+.. code-block:: text
+
+   func SS:  setup   +5.4 ps     hold +16.7 ps
+   func FF:  setup +248.6 ps     hold  +2.8 ps
+   shift:    removal +24.7 ps at SS, +6.3 ps at FF
+   electrical: 0 pins over a limit
+
+The final stage ended at 04:21 UTC. ``make signoff`` then started the kit ECO
+beside the frozen views. The kit bars 93 cells, none of which is in the block
+(run m14 held 332 SLVT scan flops). On the updated kit's libraries and
+extraction rules, setup at SS read -12.7 ps on 6 endpoints and 4 pins were
+over the slew limit; the kit ECO's first round repaired them (setup +20.0 ps,
+no electrical miss, 37 cells changed) and began to route the whole block
+again. It was stopped by hand at 04:57 UTC, since the frozen database it
+started from still had the 6 violations and was to be routed again.
+
+Routing repair in place, tried and left out
+-------------------------------------------
+
+Three ways of repairing the 6 violations with every other wire kept were
+tried on the final stage's database, in scratch folders:
+
+- ``detailed_route`` on the routed database (8 threads): the router's
+  incremental mode still visits every tile in its first iterations; the
+  first was 10% done after 3.5 min at 33 GB, and was stopped.
+- Single-step routing (``detailed_route -single_step_dr``), then only
+  repair-mode steps (``drt::step_dr``): after the router's set-up no
+  violation is known, so the steps left the routing unchanged (same
+  wirelength, the 6 violations kept).
+- The same, with a first incremental step over the whole die to find the
+  violations: it stopped after 20% of the tiles (4 min, 41 GB) with DRT-1231
+  (no access point) at the scan-enable pin of
+  ``u_solver_hi.u_gram_schmidt.g_vector[2].word[29]``, both with pin access
+  computed again (184 s) and with the access points stored in the database
+  (``-no_pin_access``), although the database holds one preferred access
+  point for that pin.
+
+Ninth start: the ECO's routing to no violation
+==============================================
+
+Commit ``08eb965`` lets the ECO's detailed routing run up to iteration 30;
+the router stops as soon as no violation is left, and the iterations after
+the first few work only around what is left (under a minute each above). This
+changes the final stage's inputs, so ``make final`` at 05:25 UTC ran the
+final stage again from the routed database.
+
 What was not done
 =================
 
