@@ -215,6 +215,28 @@ the first few work only around what is left (under a minute each above). This
 changes the final stage's inputs, so ``make final`` at 05:25 UTC ran the
 final stage again from the routed database.
 
+Its first round ran the same repairs (16 cells, 42 nets) and routed the whole
+block in 106 min. Detailed routing on 14 threads took 1 h 42 min at a
+46.5 GB peak and repeated the eighth start's counts up to iteration 6; the
+seventh iteration, the router's first on stubborn tiles, took 6 min 17 s
+and left no violation:
+
+.. code-block:: text
+
+   iteration    0       1      2      3    4    5   6   7
+   violations   41,434  5,418  3,464  82   11   6   6   0
+
+The second round read every check met and changed nothing (FLW-1058), with
+the eighth start's figures: setup +5.4 ps at SS, hold +2.8 ps at FF, removal
+in ``shift`` +24.7 ps at SS and +6.3 ps at FF, no pin over a limit. The
+final stage wrote the final database and GDS at 07:26 UTC.
+
+``make macro-clock`` on the final database finds no hold buffer between the
+channel registers and the 18 macros' inputs; the leads (early registers
+against the macro clock) run from 99.2 to 156.9 ps, as at global route.
+``u_meas_0``'s ``wd_in[21]``, the routed database's one hold miss, is driven by
+its channel register through one ``INVx1`` and no buffer.
+
 What was not done
 =================
 
