@@ -292,7 +292,10 @@ kept here with the fix and the run or test that closes each.
        the whole block again, globally and in detail, in a session of its own.
        The held routing stays as an option.
      - run e1 (a small block: held routing leaves M2.S.6 and M3.S.6, routing
-       from guides none); ``routing`` and ``drc`` on run m15's databases
+       from guides none); run m15's final database: detailed routing of the
+       whole block to no violation at iteration 7 (the ECO's routing runs to
+       iteration 30), ``routing`` and ``drc`` pass; the kit ECO's database
+       of release 1.1 is still to come
    * - H-2. The routed database before the final stage missed setup by 12.7 ps,
        removal in ``shift`` by 55.3 ps and the slew limit on 54 pins, so the
        final stage changed 155 and 29 cells. Removal in ``shift`` is timed by
@@ -303,7 +306,8 @@ kept here with the fix and the run or test that closes each.
        both modes open. ECO rounds repair only what fails.
      - specification, section Repair margins; run m15's routed database
        (setup +0.3 ps, removal met, no electrical miss, one hold miss of
-       2.3 ps); the cells its final stage changes are still to come
+       2.3 ps); its final stage changed 16 cells in one round, and ``slack``
+       and ``electrical`` pass on its final database
    * - H-3. Sign-off's ``rtl`` check finds 84 registers that never change,
        the correlator lanes' sum bits 31:25, which synthesis removes.
      - Minor
@@ -321,22 +325,26 @@ kept here with the fix and the run or test that closes each.
        lists. The final check fails on any SLVT sequential cell.
      - ``make check-final-selftest``; run m15: no SLVT flop at placement or
        at global route (run m14: 91 and 333); the final check on its final
-       database is still to come
+       database passes (no SLVT sequential cell among 24,792)
    * - H-5. 1,128 hold buffers stand at the 1,842 macro inputs, 390 of them
        at ``u_meas_4``.
      - Minor
      - The tree stage corrects each macro's lead by measurement, with the lead
        read as the hold check reads it.
      - trial c2 and run m15 at global route: no hold buffer at any macro
-       input (``make macro-clock``); run m15's routed database has one hold
-       miss at a macro input, ``u_meas_0``'s ``wd_in[21]``
+       input (``make macro-clock``); run m15's final database has none
+       either, after its final stage mended the routed database's one hold
+       miss at ``u_meas_0``'s ``wd_in[21]``
    * - H-6. Release 1.0's figures come from steps run at three commits, with
        results copied between build folders.
      - Serious
      - ``make signoff`` runs every step from an empty build folder, resumes
        after a session's end through its stamps and round marks, and runs
        independent steps side by side as memory allows.
-     - run m15 (``make signoff`` started at ``3ea9b18``)
+     - run m15 (``make signoff`` started at ``3ea9b18``): the stages up to
+       detailed routing ran once; the final stage and sign-off were started
+       again by hand after script changes, and the kit ECO has not run to its
+       end, so the item stays open
    * - H-7. The README carries the project's history and is hard to read as a
        hand-off.
      - Minor
@@ -346,4 +354,5 @@ kept here with the fix and the run or test that closes each.
        released with every miss in ``signoff/pending``.
      - Serious
      - Release after run m15's ``make signoff``.
-     - run m15
+     - run m15: the frozen database's sign-off; release 1.1 waits for the
+       kit ECO's database and its sign-off

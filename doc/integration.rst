@@ -10,6 +10,13 @@ edge. Its clock, reset and scan pins are on the south edge. The top routes over
 the block only on the M7 tracks that the block keeps free for it, and feeds the
 block's supplies through its M9 pins.
 
+Release 1.1's frozen block is run m15's final database (record: Run m15:
+release 1.1, one make signoff from an empty build folder), whose views were
+written by ``make views`` and compared by ``make views-compare``. These notes
+have not yet been brought to its figures: the figures below are release
+1.0's, from run m14, and the pins, outline, reserved tracks and supply pins
+are the same in both.
+
 These notes give what the top needs from the block. The figures come from
 run m14's final database, which is the frozen block (record: Run m14: run
 m13's flow again, routed on 14 threads, sections Third round and final

@@ -521,17 +521,17 @@ this folder.
      - 0.88 GB (guides), 1.83 GB (held)
      - Run e1: ECO routing modes replayed on a small block
    * - m15
-     - ``3ea9b18``: release 1.1's ``make signoff`` from an empty build folder
-     - detailed routing to no violation (1 h 33 min, 45.1 GB); routed setup +0.3 ps, one hold miss of 2.3 ps, no electrical miss; the final stage's first round changed 16 cells; its routing of the whole block was stopped, since it could not end within the session
-     - +18.0 at global route (20 ps margin); +0.3 routed
+     - ``3ea9b18``: release 1.1's ``make signoff`` from an empty build folder; final stage of ``08eb965``
+     - detailed routing to no violation (1 h 33 min, 45.1 GB); routed setup +0.3 ps, one hold miss of 2.3 ps, no electrical miss; the final stage's first round changed 16 cells and routed the whole block again to no violation at iteration 7; sign-off of the final database: SIGNOFF PASS (setup +5.4 ps, hold +4.8 ps); the kit ECO not run to its end
+     - +18.0 at global route (20 ps margin); +0.3 routed; +5.4 final (ECO round, SS)
      - 0 routed
-     - -2.3 routed (one endpoint, SS)
+     - -2.3 routed (one endpoint, SS); +2.8 final (ECO round, FF)
      - 0
      -
      - 135,650 (synthesis), 158,430 instances at global route
      - 523.6 to 569.0 / 235.2 to 262.2 (global route)
      - 309 at global route; 0 at the macro inputs
-     - 45.1 GB (14 threads)
+     - 46.5 GB (14 threads)
      - Run m15: release 1.1, one make signoff from an empty build folder
 
 History

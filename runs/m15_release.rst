@@ -237,14 +237,44 @@ against the macro clock) run from 99.2 to 156.9 ps, as at global route.
 ``u_meas_0``'s ``wd_in[21]``, the routed database's one hold miss, is driven by
 its channel register through one ``INVx1`` and no buffer.
 
+Sign-off of the final database
+==============================
+
+``make signoff-frozen`` started at 07:26 UTC, beside ``make views``. The
+project's own checks passed (final check: no SLVT sequential cell among 24,792,
+SLVT 6.3% of the logic and clock cells; floorplan check). The sign-off run was
+stopped by hand at 07:55 UTC after every check it had reached passed and
+``drc`` failed only on its pending row, under which nothing failed; the
+frozen block's ``routing`` and ``drc`` rows were removed (``7e98bc3``).
+``signoff run --release`` then refused to run, since a release compares its
+figures with the record, which must be written in a run of its own.
+``signoff run signoff/dursley_aoa.toml --record`` at ``7e98bc3`` (07:56 to
+08:32 UTC) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS dursley_aoa: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   setup_slack_ns=0.005422 hold_slack_ns=0.004786 power_mw=105.82
+   cell_area_um2=23646 wire_length_um=1.0147e+06 synth_cells=1.3563e+05
+
+``routing`` took 591 s and ``drc`` ran the deck on 157 of the die's 782
+windows, as the check does. ``make pin-order-check`` on the final database
+finds the 309 pins as committed. ``make views`` wrote the hand-off views of the
+final database and ``make views-compare`` compared its timing models with the
+block's own port paths (``build/views/frozen/model_compare.txt``); the
+integration notes are not yet brought to these figures.
+
 What was not done
 =================
 
-Run m15 has no final database yet, so it has no sign-off, no kit ECO and no
-views. ``make signoff`` in the same build folder resumes it from the final
-stage's first round, since every stage before keeps its stamp. The final
-stage's rounds, the kit ECO and both sign-off runs need about five hours on
-this machine, with the block routed again once in each configuration.
+The kit ECO of release 1.1 has not run to its end on the final database:
+its first round ran on the final database of the eighth start (six routing
+violations) and was stopped; on the final database above it needs about two
+hours (12 threads), then ``make signoff-eco`` about 45 minutes. Release 1.1
+is not tagged, and ``signoff run --release`` has not been run. ``make
+signoff`` did not run in one piece: its steps ran as listed above, over three
+sessions.
 
 The removal repair at the tree stage opens the database in its own session,
 which estimates clock wires at the platform's resistance, where the tree stage

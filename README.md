@@ -11,10 +11,10 @@ AXI4-Stream, with the per-beam powers. Tables and controls are loaded over a
 register ring on its own clock. The block is built on ASAP7 for 1.0 GHz, with
 18 SRAM macros, and is closed flat as one level, `dursley_aoa`.
 
-![Final layout of run m14](runs/m14_layout.png)
+![Final layout of run m15](runs/m15_layout.png)
 
-The picture shows run m14's final database, the frozen block (`make
-picture`), by unit: macros dark grey along the
+The picture shows run m15's final database, the frozen block of release
+1.1 (`make picture`), by unit: macros dark grey along the
 south edge (the measurement buffer, purple channels) and the north edge (the
 dictionaries, teal), the lower solver west (Gram-Schmidt red, correlator
 green), the upper solver east (Gram-Schmidt orange, correlator yellow-green),
@@ -29,60 +29,60 @@ their records are listed in [Runs](runs/index.rst).
 
 ## Status
 
-Release 1.0 (tag `v1.0`, commit `d7507e3`) is not signed off. Its frozen
-block is run m14 (`make final` of `a56d3d5`) and its kit-update ECO
-database run k6 (the ECO scripts of `0cbee1d` on run m14's database). Both
-pass `slack`, `electrical`, `clocks`, `lvs`, `equiv` and `gatesim`, and
-both miss `routing` and `drc` on corner-spacing markers from the held ECO
-routing. With the RTL of this commit, `rtl` passes on both. The table
-below gives their figures.
+Release 1.1's frozen block is run m15: `make final` of commit `08eb965`,
+built from an empty build folder by `make signoff` started at `3ea9b18`
+(8 threads, 14 for detailed routing and the final stage's rounds). The
+stages up to detailed routing ran once; the final stage was started again
+after changes to its scripts only, each time from the routed database, and
+the last start was `make final` at `08eb965` (record: Run m15). Sign-off of
+its final database (`signoff run --record` at `7e98bc3`, run m15):
+**SIGNOFF PASS** (28 checks passed; `frozen`, `antenna`, `rebuilt`,
+`levels`, `faults` and `record` not applicable): setup +5.4 ps and hold
++4.8 ps at worst over every mode and corner, 105.8 mW, 23,646 um2 of cells,
+135,650 cells after synthesis. The project's own checks of the final
+database (`check-final`, `check-floorplan-final`) and the pin-order check
+pass. `signoff run --release` has not been run on it.
 
-Release 1.1 is being built as run m15 by `make signoff` from an empty build
-folder (8 threads, 14 for detailed routing and the final stage's rounds),
-started at commit `3ea9b18` and, after changes to the final stage's
-scripts only, started again at `193dc98` and `c8e8b9e` on the same build
-folder, whose stages up to the final stage kept their stamps (record: Run
-m15). Its flow, against release 1.0:
+Against release 1.0 (run m14), the flow of release 1.1:
 
 - registers only the correlator lanes' information bits (`make lane-proof`
-  proves the change);
-- applies the don't-use list before every repair: no SLVT flop at global
-  route (run m14: 333);
+  proves the change), so `rtl` passes;
+- applies the don't-use list before every repair: no SLVT sequential cell
+  (run m14: 332);
 - corrects each macro's clock lead at the tree stage by measurement, with
   the lead read as the hold check reads it: no hold buffer at the macro
-  inputs at global route (run m14: 1,128);
+  inputs (run m14: 1,128);
 - repairs before routing with margins from run m14's global-route to
   routed correlation (setup 20 ps, slew 25%), and repairs `shift` removal
-  at the tree stage: the routed database reads setup +0.3 ps, no electrical
-  miss and one hold miss of 2.3 ps (run m14: -12.7 ps, 54 slew misses,
-  removal -55.3 ps);
-- repairs in an ECO round only when a check fails, and a round that
-  changes cells routes the whole block again, globally and in detail, in
-  place of the held routing. Threshold-voltage twins, which keep every
-  wire, can be tried first (`AOA_ECO_TWINS=1`); they are off, since the
-  repair after them crashed on run m15.
+  at the tree stage: the final stage changed 16 cells (run m14: 155 and 29);
+- repairs in an ECO round only when a check fails, and a round that changes
+  cells routes the whole block again, globally and in detail, up to
+  iteration 30, in place of the held routing: no routing or DRC violation
+  (run m14: 273 and 73 corner-spacing markers). Threshold-voltage twins,
+  which keep every wire, can be tried first (`AOA_ECO_TWINS=1`); they are
+  off, since the repair after them crashed on run m15.
 
-At this commit run m15 has reached its final stage. The first round
-changed 16 cells, and its routing of the whole block was stopped because it
-could not end within the session. Sign-off has not run.
+Open:
 
-Closed in release 1.0 and kept: setup and hold at every corner in both modes,
-electrical limits, clock slew and port skew, the bench, coverage and
-mutants, scan shift and four-state simulation of the final database, the
-kit update and its checks, and the hand-off views. Earlier steps and runs
-are in [Runs](runs/index.rst), section History.
+- The kit-update ECO of release 1.1 has not run to its end: its first round
+  on run m15's final database (before its last routing) was stopped, and it
+  needs about two hours, then its sign-off about 45 minutes. The
+  `dursley_aoa_eco` rows in `signoff/pending` still give release 1.0's
+  figures (run k6). Release 1.1 is therefore not tagged.
+- `make signoff` has not run in one piece: its steps ran as listed in the
+  record of run m15 (about 12 hours in all over three sessions).
+- Detailed routing peaks at 46.5 GB (run m15), above the 36 GB aimed at.
+- The integration notes still give run m14's figures.
 
-Open, each with its row in `signoff/pending` where sign-off reports it:
-
-- `routing` and `drc` on both databases of release 1.0 (corner-spacing
-  markers from the held ECO routing); routing the whole block again is first
-  used in run m15.
-- Detailed routing peaks at 45.1 GB (run m15), above the 36 GB aimed at.
-- Release 1.1's `make signoff` has not yet ended, so run m15 has no sign-off
-  figure yet.
+Release 1.0 (tag `v1.0`, commit `d7507e3`) is not signed off: both its
+databases (runs m14 and k6) miss `routing` and `drc` on corner-spacing
+markers from the held ECO routing. Earlier steps and runs are in
+[Runs](runs/index.rst), section History.
 
 ## Targets and measured results
 
+Release 1.1's frozen database (run m15) signs off with the figures in
+section Status; the table below still gives release 1.0's figures.
 Figures of the frozen database are run m14's (`make final` of `a56d3d5`,
 signed off with `make signoff-frozen`); those of the ECO database are run
 k6's (`make eco` with the scripts of `4ec9b3c` and the timing rounds of
