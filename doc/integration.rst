@@ -10,29 +10,24 @@ edge. Its clock, reset and scan pins are on the south edge. The top routes over
 the block only on the M7 tracks that the block keeps free for it, and feeds the
 block's supplies through its M9 pins.
 
-Release 1.1's frozen block is run m15's final database (record: Run m15:
-release 1.1, one make signoff from an empty build folder), whose views were
-written by ``make views`` and compared by ``make views-compare``. These notes
-have not yet been brought to its figures: the figures below are release
-1.0's, from run m14, and the pins, outline, reserved tracks and supply pins
-are the same in both.
+The figures below come from run m15's final database, which is the frozen
+block of release 1.1 (record: Run m15: release 1.1, one make signoff from an
+empty build folder, sections Ninth start: the ECO's routing to no violation
+and Sign-off of the final database). The run began as ``make signoff`` of
+commit ``3ea9b18`` from an empty build folder. The stages up to detailed
+routing ran once, and the final stage was started again from the routed
+database after changes to its scripts only, the last time as ``make final``
+of commit ``08eb965``. The views were built from that database with ``make
+views`` and ``make views-compare`` in the project's checkout.
 
-These notes give what the top needs from the block. The figures come from
-run m14's final database, which is the frozen block (record: Run m14: run
-m13's flow again, routed on 14 threads, sections Third round and final
-database and Sign-off of the final database). Run m14 is ``make final`` of
-commit ``a56d3d5`` from an empty build folder, and its views were built with
-``make views views-compare VIEWS_THREADS=4`` in the project's checkout.
-Sign-off (signoff 1.6d, ``make signoff-frozen``) passes its timing at SS, TT
-and FF in both modes, with +10.0 ps of setup slack and +6.4 ps of hold slack
-at worst. It also passes the clock, LVS, equivalence, gate-level simulation,
-IR and power checks and the project's own checks, and finds no pin over its
-slew limit at SS, TT or FF. The block is not signed off, because three checks
-stay open in ``signoff/pending`` (the README, section Status). The ``rtl``
-check cannot match 84 constant correlator bits, which is a limitation of the
-check. The ``routing`` and ``drc`` checks find the corner-spacing markers that
-the held ECO routing left (273 markers, and 21 M2.S.6 and 52 M3.S.6
-violations). The block will also be handed over from the ECO's database on
+Sign-off (signoff 1.6d, ``signoff run --record`` at commit ``7e98bc3``) gives
+SIGNOFF PASS, with 28 checks passed and ``frozen``, ``antenna``, ``rebuilt``,
+``levels``, ``faults`` and ``record`` not applicable. Timing passes at SS, TT
+and FF in both modes, with +5.4 ps of setup slack and +4.8 ps of hold slack at
+worst, and no pin is over its slew limit at any corner. The project's own
+checks of the final database (scan shift, four-state, final check and
+floorplan check) pass as well. ``signoff run --release`` has not been run on
+this database. The block will also be handed over from the ECO's database on
 the updated kit (section Late kit update and ECO).
 
 
@@ -47,9 +42,9 @@ session the fast model takes the slow corner's clock-to-output (sign-off's
 closing notes, section asap7 at 20,000 cells and more). The models are written
 in the functional mode from the constraints without the inputs' driving cell,
 since the model writer would add that cell to every arc of the clock ports. The
-table lists the views of run m14's final database. ``make views`` and ``make
-views-compare`` took 17 min 33 s together for them on 4 threads, beside other
-runs.
+table lists the views of run m15's final database. ``make views`` took about
+10 minutes for them on 2 threads, beside the sign-off of the same database, and
+``make views-compare`` about 12 minutes more.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +54,7 @@ runs.
      - Size
      - Contents
    * - ``dursley_aoa.gds``
-     - 212.8 MB
+     - 218.0 MB
      - The routed block, as streamed by the flow
    * - ``dursley_aoa.lef``
      - 0.2 MB
@@ -72,11 +67,11 @@ runs.
        latency of each clock from its pin
    * - ``dursley_aoa.v``
      - 20.4 MB
-     - Netlist, 148,353 instances with the 18 macros, without the 219,450
+     - Netlist, 149,095 instances with the 18 macros, without the 220,187
        physical-only fill, tap and decap cells
    * - ``dursley_aoa_slow.spef``, ``dursley_aoa_fast.spef``
-     - 251.2 MB each
-     - Parasitics of 148,576 nets, extracted with the platform's rules, which
+     - 254.0 MB each
+     - Parasitics of 149,329 nets, extracted with the platform's rules, which
        sign-off's extraction also reads. The rules hold one process corner,
        so both files are the same.
    * - ``dursley_aoa_func.sdc``, ``dursley_aoa_shift.sdc``
@@ -87,10 +82,11 @@ runs.
 
 Read in OpenSTA on their own, the netlist, the slow SPEF and the ``func``
 constraints of run m4's views gave run m4's sign-off figures at SS (setup WNS
--307.75 ps, TNS -32.03 ns, worst hold -48.01 ps); that comparison was not
-repeated on run m14's views. The models list VDD and VSS as plain inputs
-without arcs, and the netlist has no supply ports. The model writer sets the SDC's derates aside, so the models
-carry no on-chip variation (section Port timing).
+-307.75 ps, TNS -32.03 ns, worst hold -48.01 ps). That comparison was not
+repeated on the views of run m14 or run m15, whose models were checked only by
+``make views-compare``. The models list VDD and VSS as plain inputs without
+arcs, and the netlist has no supply ports. The model writer sets the SDC's
+derates aside, so the models carry no on-chip variation (section Port timing).
 
 
 Clocks
@@ -111,20 +107,20 @@ Clocks
      - 1.000 ns, 10 ns
      - 3% of the period
      - 8 ps
-     - 284 to 506 ps
-     - 173 to 296 ps
+     - 289 to 500 ps
+     - 175 to 294 ps
    * - Ring
      - ``ring_clk``, north, M5
      - 8.000 ns, 10 ns
      - 3% of the period
      - 8 ps
-     - 157 to 206 ps
+     - 156 to 205 ps
      - 98 to 120 ps
 
 The two clocks are asynchronous. Every path between them inside the block ends
 at a two-flop synchronizer or at a FIFO entry that is read behind its
 synchronized pointer, so the top times no path between them through the block.
-The latencies are the clock-tree arcs of run m14's timing models (the least
+The latencies are the clock-tree arcs of run m15's timing models (the least
 of the minimum and the most of the maximum arcs over the rising and the
 falling edge), from the pin to the earliest and the latest sink of the block.
 The earliest sinks are SRAM clock pins, which run ahead of the registers by
@@ -141,7 +137,10 @@ Port timing
 The block's constraints give each interface a budget each way, counted from the
 mean clock arrival at the port registers (the Dursley-AOA specification, section
 Clocks, resets and modes). Every input is driven by ``BUFx4_ASAP7_75t_R`` and
-every output is loaded with 10 fF there.
+every output is loaded with 10 fF there. On run m15's final database the port
+registers lie within 18.9 ps of their mean arrival on ``clk`` (462 ps at SS)
+and within 12.9 ps of theirs on ``ring_clk`` (199 ps at SS), as sign-off's
+``clocks`` check reports.
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +170,12 @@ every output is loaded with 10 fF there.
      - 30% of the chain's clock period
 
 Every output comes straight from a flop, and no input reaches an output without
-passing a register. On run m14's final database every port meets its budget
+passing a register. On run m15's final database every port meets its budget
 at SS, TT and FF (sign-off's ``slack`` passes all 45 items in both modes).
 
 ``make views-compare`` times the block's own port paths at each corner, with the
 SPEF and the full constraints, and sets them against the models' arcs. The
-table gives the block's figure less the model's on run m14's views, in ps, over
+table gives the block's figure less the model's on run m15's views, in ps, over
 each group of ports. A positive setup or hold figure means that the block needs
 more than its model says. A negative figure on the earliest output change means
 that the output can change sooner than the model shows.
@@ -191,63 +190,63 @@ that the output can change sooner than the model shows.
      - FF
    * - ``est_*`` inputs
      - setup, hold
-     - -5.9 to +26.7, +52.4 to +67.3
-     - +6.1 to +19.6, +24.0 to +29.3
+     - -5.2 to +23.6, +53.5 to +68.5
+     - +6.7 to +20.4, +24.3 to +30.2
    * - ``rpt_tready``
      - setup, hold
-     - +7.1, +55.1
-     - +16.6, +24.1
+     - +4.5, +62.9
+     - +12.6, +26.3
    * - ``ring_in_*``, ``ring_node_id``
      - setup, hold
-     - -7.2 to +22.7, +18.1 to +40.4
-     - +1.0 to +15.4, +9.7 to +17.2
+     - -7.2 to +27.0, +18.9 to +40.3
+     - +0.9 to +16.6, +9.7 to +17.1
    * - ``scan_in[14:0]``
      - setup, hold
-     - -2.2 to +30.6, +34.7 to +64.5
-     - +7.1 to +17.0, +19.6 to +29.6
+     - -3.0 to +25.1, +36.6 to +63.4
+     - +6.9 to +15.1, +20.3 to +30.0
    * - ``scan_in[15]``
      - setup, hold
-     - +10.6, +29.8
-     - +9.5, +14.6
+     - +14.8, +32.3
+     - +12.7, +16.7
    * - ``est_ready``
      - latest, earliest output change
-     - +61.0, -169.5
-     - +27.4, -118.5
+     - +66.1, -177.9
+     - +28.9, -116.3
    * - ``rpt_*`` outputs
      - latest, earliest output change
-     - +40.5 to +61.2, -112.3 to -28.1
-     - +17.7 to +25.8, -71.8 to -22.7
+     - +40.6 to +52.9, -128.6 to -29.2
+     - +17.8 to +23.5, -80.8 to -23.0
    * - ``ring_out_*``
      - latest, earliest output change
-     - +19.1 to +43.8, -27.9 to -15.7
-     - +6.7 to +18.3, -19.3 to -12.9
+     - +19.0 to +39.1, -42.2 to -14.6
+     - +6.8 to +16.1, -27.2 to -12.6
    * - ``scan_out[14:0]``
      - latest, earliest output change
-     - +58.6 to +69.7, -55.3 to -40.7
-     - +26.9 to +32.5, -40.8 to -31.1
+     - +58.6 to +69.2, -60.5 to -42.0
+     - +27.2 to +32.7, -42.0 to -30.9
    * - ``scan_out[15]``
      - latest, earliest output change
-     - +44.6, -42.8
-     - +22.0, -31.1
+     - +45.0, -43.4
+     - +22.3, -31.4
 
 The same target times the block a second time without the constraints' derates
 and driving cells. Its input figures then equal the models' setup and hold arcs
-to 0.1 ps at both corners, so the models hold the block's paths, and the input
-differences above are the 5% derates and the drivers of the data and clock pins,
-which the models leave out. The latest output changes then come 3.3 to 27.6 ps
-earlier than the models', so those arcs err on the safe side for setup. Two
-differences matter at the top.
+at both corners (every difference rounds to 0.0 ps), so the models hold the
+block's paths, and the input differences above are the 5% derates and the
+drivers of the data and clock pins, which the models leave out. The latest
+output changes then come 6.5 to 27.2 ps earlier than the models', so those arcs
+err on the safe side for setup. Two differences matter at the top.
 
-- Hold at the inputs. The block needs up to 67.3 ps (SS) and 29.6 ps (FF) more
+- Hold at the inputs. The block needs up to 68.5 ps (SS) and 30.2 ps (FF) more
   hold than its models state.
 - The earliest output change. A model keeps one delay table for each output
   edge, that of the latest path. ``est_ready``, ``rpt_tvalid`` and
   ``ring_out_valid`` are driven both from their own flop and from the reset
   synchronizer's gate, and the model takes the synchronizer's longer path, so
-  they can change up to 169.5 ps (``est_ready``, SS) and 118.5 ps (FF) sooner
-  than the model shows, ``rpt_tvalid`` up to 112.3 ps (SS) and 71.8 ps (FF).
-  The scan and ring outputs can change up to 55.3 ps (SS) and 40.8 ps (FF)
-  sooner; for the other report outputs the comparison gives only the group's
+  they can change up to 177.9 ps (``est_ready``, SS) and 116.3 ps (FF) sooner
+  than the model shows, ``rpt_tvalid`` up to 128.6 ps (SS) and 80.8 ps (FF).
+  The scan and ring outputs can change up to 60.5 ps (SS) and 42.0 ps (FF)
+  sooner. For the other report outputs the comparison gives only the group's
   range above.
 
 For hold, the top should therefore either time the block flat from its netlist
@@ -267,10 +266,10 @@ which also gives what a reset of one domain alone does). ``est_ready``,
 falls.
 
 Inside the block each reset is bounded by a ``set_max_delay`` of 1.0 ns from the
-port, with no hold check. In run m14 those paths take 123.2 ps (``rst_n``) and
-116.6 ps (``ring_rst_n``) at SS. The models turn the bound into a setup arc
-against the clock (-297.1 ps for ``rst_n`` against ``clk`` and -84.1 ps for
-``ring_rst_n`` against ``ring_clk`` at SS, -195.2 and -63.9 ps at FF), which
+port, with no hold check. In run m15 those paths take 141.2 ps (``rst_n``) and
+140.7 ps (``ring_rst_n``) at SS. The models turn the bound into a setup arc
+against the clock (-313.9 ps for ``rst_n`` against ``clk`` and -66.4 ps for
+``ring_rst_n`` against ``ring_clk`` at SS, -199.3 and -52.9 ps at FF), which
 does not describe an asynchronous input. The top should set a false path to
 these two pins and time its reset nets as its own asynchronous nets. In the
 ``shift`` mode ``test_mode`` bypasses the reset synchronizers, and the resets
@@ -285,7 +284,7 @@ pin order for the top lists every signal pin with its edge, its place along
 that edge, its layer and its centre in um. It is written from the database by
 ``make pin-order`` into ``constraints/dursley_aoa_pins.csv``, and ``make
 pin-order-check`` fails if the ECO's or the frozen database differs from it in
-any pin. Against run m14's final database, the frozen one, it found the 309
+any pin. Against run m15's final database, the frozen one, it found the 309
 pins as committed. West and east pins are counted from south to north, north
 and south pins from west to east.
 
@@ -340,7 +339,8 @@ layers just above and below it. M7 is obstructed everywhere but a corridor
 0.096 um wide on each reserved track, the track's own wire and its spacing on
 either side, so a top wire of minimum width on a reserved track meets no
 obstruction. M8 holds the block's own straps as obstructions, and M9 its supply
-pins.
+pins. In run m15's abstract this gives one obstruction rectangle each on M1 and
+M2, 1,732 on M7 between the corridors and 40 on M8.
 
 The block must be placed unrotated at an x that is a multiple of 0.192 um and
 a y that is a multiple of 0.048 um, so that its pins and reserved tracks fall on
@@ -362,18 +362,19 @@ The block is fed through its M9 pins, straps 1.6 um wide that run the height of
 the core (y from 2.151 to 218.169 um). The 31 VSS straps have their west edges
 at x = 2.928 + 10.8k um and the 30 VDD straps at x = 6.128 + 10.8k um. The
 block's M8 straps run across them at the same pitch, the first with its south
-edge at y = 3.36 um, and are joined to them inside the block. The top lands its supplies on the M9 pins from above
-and has no other way into the grid.
+edge at y = 3.36 um, and are joined to them inside the block. The top lands its
+supplies on the M9 pins from above and has no other way into the grid.
 
 The chip's limit is 2.5% static drop per rail, and the drops of the levels add,
 so the limit is shared out between the top and the block. We take half, 1.25%
 (8.75 mV of 0.70 V), as the block's share, and leave the other half to the top
-from its supply down to our M9 pins. On run m14's final database the block's
-own drop, with the M9 pins held ideal, is 1.108% (7.75 mV) on VSS and 0.961%
-(6.73 mV) on VDD, at 105.9 mW from the workload's activity at TT (sign-off's
-``ir`` and ``power``), and run k6's ECO database gives the same drop at
-106.1 mW. The block's sign-off still holds its grid to the whole 2.5%, so the
-share is kept by this figure, not by that check.
+from its supply down to our M9 pins. On run m15's final database the block's
+own drop, with the M9 pins held ideal, is 1.107% (7.75 mV) on VSS and 0.961%
+(6.73 mV) on VDD, at 105.8 mW from the workload's activity at TT (sign-off's
+``ir`` and ``power``). Run k6's ECO database, made from run m14's frozen one,
+gave 1.108% on VSS and 0.961% on VDD at 106.1 mW. The block's sign-off still
+holds its grid to the whole 2.5%, so the share is kept by this figure, not by
+that check.
 
 
 Scan
@@ -401,7 +402,7 @@ from the block's netlist, SPEF and shift constraints. Chain i runs from
 
 The kit's scan flops have only an inverted output, so each flop inverts the
 data passed through it, and a chain of odd length delivers the complement of
-what was shifted in. The scan shift check of run m14's final database shifted
+what was shifted in. The scan shift check of run m15's final database shifted
 all 16 chains, 24,415 flops, through 3,200 shift cycles with no mismatch.
 
 
@@ -413,9 +414,8 @@ the macros by 10% at every corner and applies their 50 ps setup and hold at
 every corner, and each figure that rests on them is an estimate:
 
 - the block's internal slack on every path into or out of a macro,
-- the power, of which 86.9 mW of the 105.1 mW was the macros' in run m4 (not
-  split again for run m14's 105.9 mW), and with it the IR drop in section
-  Power,
+- the power, of which the macros take 86.9 mW of run m15's 105.8 mW, and
+  with it the IR drop in section Power,
 - the latency of the clocks where a macro clock pin is the earliest or latest
   sink.
 
@@ -434,15 +434,17 @@ and the sections Pins and Routing over the block hold for both databases.
 ``make views-eco`` writes the ECO's views with the update's extraction rules,
 and ``make pin-order-check`` compares its pins with the committed order.
 
-The release's ECO database is run k6's (record: Runs k5 and k6: kit-update
-ECO on run m14's final database). The frozen database held no banned gate
-but 332 SLVT scan flops, which the frozen flow's repairs had chosen although
-its don't-use list bars them; the ECO swaps each for its LVT twin of the
-same drive, repairs with a 10 ps setup margin, and follows with timing
+Release 1.0's ECO database is run k6's (record: Runs k5 and k6: kit-update
+ECO on run m14's final database). Run m14's frozen database held no banned
+gate but 332 SLVT scan flops, which the frozen flow's repairs had chosen
+although its don't-use list bars them. The ECO swaps each for its LVT twin of
+the same drive, repairs with a 10 ps setup margin, and follows with timing
 rounds on the updated parasitics (two here, of 45 and 7 cells). Its sign-off on
 the updated kit passes timing, the electrical limits and the clock checks,
-and misses the frozen block's ``rtl``, ``routing`` and ``drc`` items, so it
-is not signed off either.
+and misses the ``rtl``, ``routing`` and ``drc`` items that run m14 also
+missed, so it is not signed off. Run m15's frozen database holds no SLVT
+sequential cell among its 24,792 flip-flops, latches and clock gates, and the
+kit bars none of the cells that it uses.
 
 .. list-table::
    :header-rows: 1

@@ -72,7 +72,8 @@ Open:
 - `make signoff` has not run in one piece: its steps ran as listed in the
   record of run m15 (about 12 hours in all over three sessions).
 - Detailed routing peaks at 46.5 GB (run m15), above the 36 GB aimed at.
-- The integration notes still give run m14's figures.
+- The integration notes give run m15's figures for the frozen block and
+  still run k6's for the ECO database.
 
 Release 1.0 (tag `v1.0`, commit `d7507e3`) is not signed off: both its
 databases (runs m14 and k6) miss `routing` and `drc` on corner-spacing
