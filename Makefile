@@ -37,9 +37,7 @@ PLACE_INPUTS     := flow/place.mk flow/scan_swap.tcl flow/global_place_post.tcl 
 CTS_INPUTS       := flow/cts.mk flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/port_buffers.tcl \
                     flow/cts_removal.tcl flow/timing_modes.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_pre.tcl flow/route_post.tcl flow/final_pre.tcl
-ECO_INPUTS       := flow/eco_timing.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_names.tcl \
-                    flow/eco_held/release.py flow/eco_held/route.py flow/eco_held/splice.py flow/eco_held/finish.tcl \
-                    flow/eco_held/markers.tcl flow/eco_held/filter_markers.py
+ECO_INPUTS       := flow/eco_timing.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_names.tcl
 
 content_hash = $(firstword $(shell (echo '$(subst ',,$(1))'; cat $(2)) | sha1sum))
 SYNTH_HASH     := $(call content_hash,$(filter-out WORK_HOME=%,$(ORFS_ARGS)) $(SYNTH_INPUTS),$(SYNTH_INPUTS))
@@ -280,10 +278,11 @@ signoff-eco: eco
 	exit $$status
 
 # The release's sign-off, from an empty build folder or resumed through the
-# stamps. The kit ECO, whose detailed routing peaks near 44 GB, runs beside
-# the frozen block's views only; the two sign-off runs (about 20 GB each)
-# and the ECO's views then run side by side. Every step after the final
-# stage runs even when another fails, and the target fails if any did. Start and end times go to
+# stamps. The frozen block's sign-off (about 20 GB) and views run first, side
+# by side, so that its figures do not wait for the kit ECO. The kit ECO, whose
+# detailed routing peaks near 46 GB, then runs alone, and its sign-off and
+# views follow side by side. Every step after the final stage runs even when
+# another fails, and the target fails if any did. Start and end times go to
 # build/signoff_times.txt.
 SIGNOFF_STEP = $(MAKE) --no-print-directory $(1) > $(BUILD)/make_$(1).log 2>&1
 signoff:
@@ -292,17 +291,17 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory final || { echo "final failed $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; exit 1; }; \
 	echo "final $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
-	$(call SIGNOFF_STEP,eco) & eco=$$!; \
-	$(call SIGNOFF_STEP,views) || status=1; \
-	wait $$eco || status=1; \
-	echo "eco $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
 	$(call SIGNOFF_STEP,signoff-frozen) & frozen=$$!; \
+	$(call SIGNOFF_STEP,views) || status=1; \
+	wait $$frozen || status=1; \
+	echo "signoff-frozen $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
+	$(call SIGNOFF_STEP,eco) || status=1; \
+	echo "eco $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
 	$(call SIGNOFF_STEP,signoff-eco) & eco=$$!; \
 	$(call SIGNOFF_STEP,views-eco) || status=1; \
-	wait $$frozen || status=1; \
 	wait $$eco || status=1; \
 	$(MAKE) --no-print-directory pin-order-check || status=1; \
-	for step in eco views signoff-frozen signoff-eco views-eco; do echo "== $$step"; tail -n 40 $(BUILD)/make_$$step.log; done; \
+	for step in signoff-frozen views eco signoff-eco views-eco; do echo "== $$step"; tail -n 40 $(BUILD)/make_$$step.log; done; \
 	echo "end $$(date -u +%FT%TZ) status $$status" >> $(BUILD)/signoff_times.txt; \
 	exit $$status
 

@@ -59,13 +59,14 @@ set ring_outside [at_mean_arrival ring_clk]
 # Shift mode gives every port 30% of its clock. The resets are timed as
 # ordinary test inputs there, since test_mode bypasses their synchronizers.
 if {$mode eq "shift"} {
-  set est_budget 3000.0
-  set rpt_budget 3000.0
+  set est_budget  [expr {0.3 * $core_period}]
+  set rpt_budget  [expr {0.3 * $core_period}]
+  set ring_budget [expr {0.3 * $ring_period}]
 } else {
-  set est_budget 400.0
-  set rpt_budget 500.0
+  set est_budget  400.0
+  set rpt_budget  500.0
+  set ring_budget 3600.0
 }
-set ring_budget 3600.0
 set test_budget [expr {0.3 * $core_period}]
 
 # Estimate stream

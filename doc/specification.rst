@@ -1160,13 +1160,16 @@ margins:
    * - Slew
      - the 54 pins over the limit once routed grew by 12 to 48% (median 22%)
      - 25%, at global route
-     - 10%, where a limit fails
+     - 25%, where a limit fails
 
 The tree stage and global route time only the functional mode, in which the
 resets have no hold check, so the tree stage's removal repair opens both modes
 as the ECO rounds do. The ECO rounds' setup margin covers the nets that they
 change, estimated until routed (run k6 lost 12 ps that way), and the spread of
-routing the whole block again. Threshold-voltage twins, which keep every wire,
+routing the whole block again. Their slew margin is the 25% kept at global
+route for the same reason: with 10%, the kit ECO's first round on run m15 left
+two pins 10.7 and 18.5 ps over the limit once the block was routed again.
+Threshold-voltage twins, which keep every wire,
 can mend setup and hold first (``AOA_ECO_TWINS=1``, 5 ps to spare), so that a
 round changes no routing when they mend every miss. They are off by default,
 since on run m15 the repair after them stopped in a segmentation fault.

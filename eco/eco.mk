@@ -51,7 +51,7 @@ KIT_ECO_LOGS       := $(ECO_WORK)/logs/asap7/dursley_aoa/kit
 # inputs only from the second build on.
 $(ECO_OUT)/final.odb: $(ECO_START) $(wildcard $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx/*) \
   eco/eco.mk eco/kit_eco.tcl flow/eco_timing.tcl flow/eco_names.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl \
-  $(wildcard flow/eco_held/*) | $(KIT_TARGET)
+  | $(KIT_TARGET)
 	mkdir -p $(ECO_OUT)
 	key=$$(cat $(ECO_START) $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx/* eco/eco.mk eco/kit_eco.tcl \
 	  flow/eco_timing.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl | sha1sum | cut -c1-16); \

@@ -12,10 +12,11 @@ namespace eval aoa_eco {
   variable hold_margin 5
 
   # Electrical repair works on estimated wires for the nets that it changes,
-  # and on run m11's last round 11 pins over the slew limit became 19 once
-  # routed (up to 19 ps more). Pins within this share of the limit are
-  # repaired too, in percent.
-  variable slew_margin 10
+  # and the round routes the whole block again. With 10% the kit ECO's first
+  # round on run m15 left two pins 10.7 and 18.5 ps over the 320 ps limit once
+  # routed, so the rounds keep the 25% that the repair at global route keeps.
+  # Pins within this share of the limit are repaired too, in percent.
+  variable slew_margin 25
 
   # Twins change no wire, so their repairs keep only this much to spare.
   variable twin_margin 5

@@ -4,7 +4,9 @@
 // next pair at once, and are then worked one at a time. For each path a restoring divider
 // gives the parabolic grid offset in 14 quotient bits, and a shift-add multiplier scales the
 // grid direction by the subband's frequency ratio. Each path starts with a cycle that only
-// registers its selection, and a pair takes about 285 cycles.
+// registers its selection and ends with a cycle that stores its angle. Once the eighth angle
+// is stored, the pair's eight records are offered on consecutive cycles, so the pair packet
+// holds the report stream for eight cycles only. A pair takes 288 cycles with the stream free.
 module aoa_squint
   import aoa_pkg::*;
 (
@@ -49,6 +51,7 @@ module aoa_squint
     SQUINT_DIVIDE,
     SQUINT_SCALE,
     SQUINT_MULTIPLY,
+    SQUINT_STORE,
     SQUINT_EMIT,
     SQUINT_DRAIN
   } squint_state_t;
@@ -215,8 +218,6 @@ module aoa_squint
   logic [MAG_W-1:0]         path_mag_r;
   logic                     path_flat;
   logic                     path_negative;
-  logic [15:0]              path_gain_i;
-  logic [15:0]              path_gain_q;
 
   assign edge_atom = (path_atom == 7'd0) | (path_atom == 7'd127);
 
@@ -278,8 +279,6 @@ module aoa_squint
     path_mag_l  <= sel_mag_l;
     path_mag    <= sel_mag;
     path_mag_r  <= sel_mag_r;
-    path_gain_i <= sel_gain_i;
-    path_gain_q <= sel_gain_q;
   end
 
   // Numerator N = m_r - m_l, then |N|. The divider has a subtractor of its own, so
@@ -399,6 +398,36 @@ module aoa_squint
     end
   end
 
+  // Angle of each path, stored until the pair's records are offered
+  logic [7:0][15:0] held_angle;
+  logic [15:0]      sel_angle;
+
+  for (genvar p = 0; p < 8; p++) begin : g_angle
+    logic angle_clk;
+
+    aoa_clock_gate u_angle_gate (
+      .clk         (clk),
+      .enable      ((state == SQUINT_STORE) & path_select[p]),
+      .test_enable (scan_en),
+      .gated_clk   (angle_clk)
+    );
+
+    logic [15:0] stored;
+
+    always_ff @(posedge angle_clk) begin
+      stored <= angle;
+    end
+
+    assign held_angle[p] = stored;
+  end
+
+  always_comb begin
+    sel_angle = '0;
+    for (int p = 0; p < 8; p++) begin
+      sel_angle = sel_angle | ({16{path_select[p]}} & held_angle[p]);
+    end
+  end
+
   // Record output
   logic record_free;
   logic emit;
@@ -415,8 +444,8 @@ module aoa_squint
   );
 
   always_ff @(posedge record_clk) begin
-    rec_data <= {held_occasion, held_ue, problem, held_k, index, path_valid, 2'b00,
-                 angle, path_gain_q, path_gain_i};
+    rec_data <= {held_occasion, held_ue, problem, held_k, index, sel_valid, 2'b00,
+                 sel_angle, sel_gain_q, sel_gain_i};
     rec_last <= (path == 3'd7);
   end
 
@@ -463,7 +492,16 @@ module aoa_squint
         SQUINT_MULTIPLY: begin
           step <= step + 4'd1;
           if (step == 4'd15) begin
+            state <= SQUINT_STORE;
+          end
+        end
+        SQUINT_STORE: begin
+          path        <= path + 3'd1;
+          path_select <= {path_select[6:0], path_select[7]};
+          if (path == 3'd7) begin
             state <= SQUINT_EMIT;
+          end else begin
+            state <= SQUINT_SELECT;
           end
         end
         SQUINT_EMIT: begin
@@ -472,8 +510,6 @@ module aoa_squint
             path_select <= {path_select[6:0], path_select[7]};
             if (path == 3'd7) begin
               state <= SQUINT_DRAIN;
-            end else begin
-              state <= SQUINT_SELECT;
             end
           end
         end
