@@ -6,7 +6,8 @@
 // grid direction by the subband's frequency ratio. Each path starts with a cycle that only
 // registers its selection and ends with a cycle that stores its angle. Once the eighth angle
 // is stored, the pair's eight records are offered on consecutive cycles, so the pair packet
-// holds the report stream for eight cycles only. A pair takes 288 cycles with the stream free.
+// holds the report stream for eight cycles only. With the stream free the stage is idle
+// again 290 cycles after it took the pair.
 module aoa_squint
   import aoa_pkg::*;
 (
