@@ -69,6 +69,7 @@
       "+test=threshold",
       "+test=framing",
       "+test=backpressure",
+      "+test=short_solves",
       "+test=midsolve",
       "+test=core_reset",
       "+test=ring_reset",

@@ -398,6 +398,17 @@ module aoa_tb;
     end
   endtask
 
+  // With rpt_tready high, a power packet waits for at most one packet ahead of it, of at most
+  // eight records on consecutive cycles, then the report unit's idle cycle between packets,
+  // and est_ready comes from a register
+  localparam int READY_ALLOWANCE = 8 + 1 + 1;
+
+  task automatic check_ready(input int occasion_beats);
+    u_source.occasion_beats = occasion_beats;
+    u_source.ready_allowance = READY_ALLOWANCE;
+    u_source.ready_checks = 1;
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -422,6 +433,7 @@ module aoa_tb;
     if (last_beat < 0) fail("workload holds one occasion only");
     u_source.mark_index = last_beat;
     u_ring.foreign_percent = 10;
+    check_ready(64 * 32);
     fork
       u_source.send(0, case_config[3]);
     join_none
@@ -523,6 +535,7 @@ module aoa_tb;
     load_case("rep2", 0, 0);
     check_symbol_order(0);
     load_tables(1, 0, case_control(), case_config[2]);
+    check_ready(64 * 32 * 2);
     u_source.send(0, case_config[3]);
     dict_first = dict_words;
     ratio_first = ratio_words;
@@ -539,6 +552,7 @@ module aoa_tb;
       while (!u_report.end_seen[0]) wait_cycles(500);
       load_tables(1, 0, case_control(), case_config[2]);
     end
+    check_ready(64 * 32 * 4);
     u_source.send(0, case_config[3]);
     wait_partial(1, 16);
     if (!u_report.end_seen[0]) fail("no END record for the R = 2 occasion");
@@ -642,6 +656,48 @@ module aoa_tb;
     if (u_source.longest_stall < 10000)
       fail($sformatf("est_ready was low for at most %0d cycles, so the third occasion never waited for a half",
                      u_source.longest_stall));
+    check_idle();
+  endtask
+
+  // Every problem stops at its first check (path limit 1, THRESHOLD all ones), so the squint
+  // stage sends pair packets as fast as it works the paths while the next occasion arrives
+  // back to back. The backpressure case gives the beats and beam powers, and every path is
+  // invalid.
+  task automatic test_short_solves();
+    localparam logic [31:0] THRESHOLD_ALL = 32'hFFFFFFFF;
+    logic [63:0] data;
+    longint      entry;
+    reset_both();
+    load_case("backpressure", 0, 0);
+
+    // expected records of the first two occasions
+    u_report.forget();
+    u_report.load("tests/cases/backpressure/expect_power.hex", case_config[5], REC_POWER, 0);
+    u_report.hold_occasion(4'd2);
+    for (int occasion = 0; occasion < 2; occasion++) begin
+      for (int pair = 0; pair < 64; pair++) begin
+        for (int band = 0; band < 2; band++) begin
+          for (int index = 0; index < 4; index++) begin
+            data = {4'(occasion), 2'(pair / 16), 5'(pair % 16 + 16 * band), 2'(index), 51'd0};
+            u_report.expect_record(REC_PATH, band == 1 && index == 3, data);
+          end
+        end
+      end
+      u_report.expect_record(REC_END, 1'b1, {4'(occasion), 60'd0});
+    end
+
+    load_tables(1, 0, control_value(0, 1, 0), THRESHOLD_ALL);
+    check_ready(64 * 32);
+    u_source.send(0, 2 * 64 * 32);
+    wait_records();
+
+    // each symbol's power packet waits behind one packet at most
+    entry = u_source.occasion_last[1] - u_source.occasion_first[1] + 1;
+    $display("note: est_ready low for at most %0d cycles inside an occasion, occasion 1 entered in %0d cycles",
+             u_source.longest_ready_low, entry);
+    if (entry > 64 * 32 + 32 * READY_ALLOWANCE)
+      fail($sformatf("occasion 1 took %0d cycles to enter, more than %0d beats and %0d cycles a symbol", entry, 64 * 32,
+                     READY_ALLOWANCE));
     check_idle();
   endtask
 
@@ -1084,6 +1140,7 @@ module aoa_tb;
       "core_reset":   return 2 * (3 * load + occasion_one + 100000);
       "ring_reset":   return 2 * (2 * load + occasion_one + 100000);
       "both_resets":  return 2 * (load + occasion_one + 100000);
+      "short_solves": return 2 * (load + 2 * 64 * 400 + 10000);
       default:        return 1000;
     endcase
   endfunction
@@ -1123,6 +1180,7 @@ module aoa_tb;
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
       "both_resets":  test_both_resets();
+      "short_solves": test_short_solves();
       default:        fail($sformatf("unknown test '%s'", test));
     endcase
 

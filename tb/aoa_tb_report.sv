@@ -32,6 +32,10 @@ module aoa_tb_report (
   bit          waiting = 0;
   logic [66:0] waiting_beat = '0;
 
+  // Set at a packet's first record and cleared by a cycle with tready low, so that only
+  // packets offered into a ready receiver are held to consecutive records
+  bit ready_throughout = 0;
+
   // Timing per occasion
   int     occasion_paths [16];
   bit     end_seen [16];
@@ -55,6 +59,7 @@ module aoa_tb_report (
     pair_cycle.delete();
     pair_occasion.delete();
     in_packet = 0;
+    ready_throughout = 0;
     waiting = 0;
   endfunction
 
@@ -159,6 +164,7 @@ module aoa_tb_report (
       packet_kind = kind;
       packet_occasion = occasion;
       packet_count = 0;
+      ready_throughout = 1;
     end else begin
       if (kind != packet_kind)
         fail($sformatf("%s record inside a %s packet (%0d records in): %s", kind_name(kind), kind_name(packet_kind),
@@ -242,7 +248,15 @@ module aoa_tb_report (
       if (checking && rpt_tvalid) fail("rpt_tvalid high while rst_n is low");
       waiting = 0;
       in_packet = 0;
+      ready_throughout = 0;
     end else if (checking) begin
+      // A packet's records follow each other on consecutive cycles while tready is high
+      if (!rpt_tready) ready_throughout = 0;
+      if (in_packet && ready_throughout && !rpt_tvalid) begin
+        fail($sformatf("no record in the cycle after record %0d of a %s packet of occasion %0d, with rpt_tready high",
+                       packet_count, kind_name(packet_kind), packet_occasion));
+        ready_throughout = 0;
+      end
       if (waiting) begin
         if (!rpt_tvalid)
           fail($sformatf("rpt_tvalid fell before tready while holding %s",

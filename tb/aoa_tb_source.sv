@@ -26,6 +26,16 @@ module aoa_tb_source (
   int     idle_percent = 0;
   bit     sending = 0;
 
+  // est_ready inside an occasion, from its est_first beat to its last beat
+  bit     ready_checks = 0;
+  int     occasion_beats = 2048;
+  int     ready_allowance = 0;
+  int     occasion_taken = 0;
+  longint ready_low = 0;
+  longint longest_ready_low = 0;
+  longint occasion_first [$];
+  longint occasion_last [$];
+
   initial begin
     est_valid = 1'b0;
     est_first = 1'b0;
@@ -90,6 +100,36 @@ module aoa_tb_source (
     est_first = 1'b0;
     est_last = 1'b0;
   endtask
+
+  // Within an occasion est_ready may fall only for a framing error or behind a report
+  // packet, and the tests that enable this check send no framing error
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      occasion_taken = 0;
+      ready_low = 0;
+    end else begin
+      if (occasion_taken > 0 && !est_ready) begin
+        ready_low = ready_low + 1;
+        if (ready_low > longest_ready_low) longest_ready_low = ready_low;
+        if (ready_checks && ready_low == ready_allowance + 1)
+          fail($sformatf("est_ready low for more than %0d cycles inside an occasion, ahead of its beat %0d (symbol %0d, beat %0d)",
+                         ready_allowance, occasion_taken, occasion_taken / 64, occasion_taken % 64));
+      end else begin
+        ready_low = 0;
+      end
+      if (est_valid && est_ready) begin
+        if (est_first) begin
+          occasion_taken = 0;
+          occasion_first.push_back(aoa_tb.cycle);
+        end
+        if (est_first || occasion_taken > 0) occasion_taken++;
+        if (occasion_taken == occasion_beats) begin
+          occasion_taken = 0;
+          occasion_last.push_back(aoa_tb.cycle);
+        end
+      end
+    end
+  end
 
   // Longest wait of an offered beat while the core is out of reset
   always @(posedge clk) begin
