@@ -356,3 +356,32 @@ kept here with the fix and the run or test that closes each.
      - Release after run m15's ``make signoff``.
      - run m15: the frozen database's sign-off; release 1.1 waits for the
        kit ECO's database and its sign-off
+
+
+Findings after release 1.0
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 33 20
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F-1. With CONTROL = 0x0 and THRESHOLD all ones every problem stops at
+       its first check. The squint stage handed each path's record to the
+       report unit as the path was done, one every 35 cycles, and the report
+       unit grants a source for its whole packet, so a pair packet held the
+       stream for about 250 cycles. A second occasion sent back to back
+       while the first was solved saw ``est_ready`` low for 218 cycles in
+       every symbol, since its power packet could not be queued, and took
+       8,547 cycles to enter instead of 2,048.
+     - Serious
+     - The squint stage stores each path's angle and offers the pair's eight
+       records on consecutive cycles once the eighth is done. No source takes
+       the stream before its whole packet can follow (the interface, section
+       Report stream).
+     - short_solves; the report monitor's check of consecutive records in
+       every run; ``est_ready`` held to 10 cycles inside an occasion in
+       workload, repetitions and short_solves

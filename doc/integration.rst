@@ -169,8 +169,9 @@ and within 12.9 ps of theirs on ``ring_clk`` (199 ps at SS), as sign-off's
      - South, M5
      - 30% of the chain's clock period
 
-Every output comes straight from a flop, and no input reaches an output without
-passing a register. On run m15's final database every port meets its budget
+Every output comes from a flop. ``est_ready``, ``rpt_tvalid`` and
+``ring_out_valid`` are also gated by their domain's reset port, without a register
+in shift mode. On run m15's final database every port meets its budget
 at SS, TT and FF (sign-off's ``slack`` passes all 45 items in both modes).
 
 ``make views-compare`` times the block's own port paths at each corner, with the

@@ -141,7 +141,7 @@ Ports
      - static
      - This node's id on the ring
 
-Every output comes straight from a flop. ``est_ready``, ``rpt_tvalid`` and
+Every output comes from a flop. ``est_ready``, ``rpt_tvalid`` and
 ``ring_out_valid`` are also gated by their domain's reset, so each falls at the
 instant its reset port falls. Static inputs must not change while the block runs.
 
@@ -180,8 +180,9 @@ beat.
 occasions and no buffer half is free (section Buffer halves), from a framing error
 until its error records have left the ingress, and while a power packet cannot be
 queued for the report stream. Within an occasion the ingress always owns a half, so
-only a framing error or a full report path can stall it. ``est_ready`` is also low
-while the core is in reset.
+only a framing error or a full report path can stall it. With ``rpt_tready`` high,
+``est_ready`` is back within 26 cycles of a framing error or of a power
+packet that had to wait. ``est_ready`` is also low while the core is in reset.
 
 Settings and occasion numbers
 -----------------------------
@@ -243,17 +244,19 @@ with ``est_first`` starts a new occasion. The ingress discards after causes 1 an
 2, after a core reset, and between occasions, where beats without ``est_first`` are
 dropped without a record. A dropped occasion never reaches the solvers and has no
 end record. Its power packets already sent stay sent, and the error record with the
-same occasion number tells the receiver to discard them. Every error record also
-sets the sticky framing-error bit of CORE_STATUS.
+same occasion number tells the receiver to discard them. The power packet of a
+probe whose last beat came before the fault is still sent, ahead of the error
+record. Every error record also sets the sticky framing-error bit of CORE_STATUS.
 
 Buffer halves
 -------------
 
 The block holds two occasions, one in each buffer half. The occasion whose
-``est_first`` is accepted claims a free half. The half is full from the occasion's
-last write until its solve's end record has been queued, and is then free again. A
-dropped occasion frees its half at once. Solves take the full halves in the order in
-which they completed.
+``est_first`` is accepted claims half 0 if it is free, otherwise half 1. The half is
+full from at most 8 ``clk`` cycles after the occasion's last beat is taken until its
+solve's end record has been queued, and is then free again. CORE_STATUS bits 1 and
+2 show the full halves. A dropped occasion frees its half at once. Solves take the
+full halves in the order in which they completed.
 
 A solve starts when a half is full, no solve is active and CONTROL.table_load is 0.
 It is active from its start until its end record has been queued, which happens
@@ -286,7 +289,7 @@ Records come in packets, and ``rpt_tlast`` marks the last record of each.
    * - Pair
      - 0 (PATH)
      - 8: lower subband k paths 0 to 3, then upper subband k+16 paths 0 to 3
-     - When the squint stage has finished a pair
+     - Once the squint stage has finished the pair
    * - Power
      - 1 (POWER)
      - 4: UE 0 to 3
@@ -304,9 +307,13 @@ Packets never interleave. The pair packets of an occasion come in pair order, pa
 i being UE ``i div 16`` and ``k = i mod 16``, and its end record follows them.
 Power and error packets of the occasion being received may come between them. When
 several packets are ready, the ingress's go first, then the squint's, then the end
-record, and a source keeps the stream until its packet's last record. Records of
-different occasions are told apart by their occasion number, never by their
-position.
+record. No source takes the stream before it can offer its whole packet on
+consecutive cycles, and a source keeps the stream until its packet's last record,
+so with ``rpt_tready`` high every packet leaves on consecutive cycles. With
+``rpt_tready`` high, a power packet leaves within 23 cycles of its probe's
+last beat, and the end record within 9 cycles of the last pair packet.
+Records of different occasions are told apart by their occasion number, never by
+their position.
 
 .. list-table:: PATH record
    :header-rows: 1
@@ -526,7 +533,8 @@ The node answers these registers itself and is never busy for them.
      - RW
      - 0
      - Bits 23:0 hold the address of the last core read issued. Writing it
-       issues a core read of that address.
+       issues a core read of that address. Bits 31:24 are ignored on write and
+       read as 0.
    * - 0x000003
      - READ_DATA
      - RO
@@ -560,7 +568,8 @@ The node answers these registers itself and is never busy for them.
      - 0
      -
 
-Bits 0 and 2 follow the core and can read either way after a ring reset.
+Bits 0 and 2 follow the core two ``ring_clk`` edges late, during and after a ring
+reset too.
 
 Core registers
 --------------
@@ -679,10 +688,12 @@ Core read
 3. If bit 3 is set, READ READ_DATA. Bit 4 means that the address is not mapped in
    the core.
 
-Several core reads may be outstanding. Bits 3 and 4 are set only by the answer to
-the newest one, and READ_DATA then holds that answer. A read that is lost to a
-reset never sets either bit (section Resets), so a controller that sees NODE_STATUS
-bit 0 or 1 rise while it waits issues the read again.
+A core read with nothing ahead of it sets NODE_STATUS bit 3 or 4 within 6
+``ring_clk`` cycles of its READ_ADDR write, unless it is a table read during a
+solve. Several core reads may be outstanding. Bits 3 and 4 are set only by the
+answer to the newest one, and READ_DATA then holds that answer. A read that is lost
+to a reset never sets either bit (section Resets), so a controller that sees
+NODE_STATUS bit 0 or 1 rise while it waits issues the read again.
 
 Dictionary words
 ----------------
@@ -695,7 +706,8 @@ the pair together.
 - A high half is accepted only while the matching low half is staged. It gets
   ERROR otherwise.
 - Any BUSY to a DICT write, any answer to a high half, and a reset of either
-  domain clear the staged low half.
+  domain clear the staged low half. While NODE_STATUS bit 0 is 1, a high half gets
+  BUSY or ERROR.
 - The core writes the macro word when it executes the high half, joined with the
   low half that it executed last. A low half that is not followed by its high half
   is never written.
@@ -717,7 +729,10 @@ new table. A reload therefore uses table_load.
    halves are full, ``est_ready`` stays low.
 2. Optionally, read CORE_STATUS through READ_ADDR until bit 0 is 0. The read is
    executed after the CONTROL write, so a 0 means that no solve runs and none will
-   start. This step only saves BUSY answers.
+   start. Without this step the reload comes out the same, but its table writes
+   wait at the head of the request FIFO until the solve has ended, and requests get
+   BUSY once the FIFO is full. The step only saves that wait and those BUSY
+   answers.
 3. Write the dictionary words and the ratios, and read them back if wanted.
 4. WRITE CONTROL with table_load = 0. The waiting halves are then solved in the
    order in which they completed, with the new tables.
@@ -731,8 +746,10 @@ such writes too. CORE_WAS_RESET tells the controller, and it is used as follows.
 
 1. Before a reload, WRITE NODE_STATUS with bit 1 set, to clear CORE_WAS_RESET.
 2. Reload CONTROL, THRESHOLD, the ratios and the dictionary, using table_load.
-3. READ NODE_STATUS. If bit 1 is set again, a reset happened during the reload, so
-   reload again from step 1.
+3. WRITE READ_ADDR with the address of CONTROL, then READ NODE_STATUS until bit 3,
+   bit 0 or bit 1 is set. The read is executed after every write of the reload, and
+   a reset before that loses it. If bit 1 is set, a reset happened during the
+   reload, so reload again from step 1.
 
 The bit must not be cleared after the reload, because that would hide a reset
 during it. A clear that arrives while the core is in reset has no effect, and after

@@ -580,13 +580,19 @@ group over the subband's own frequency. Every ratio is 1.0 (0x8000) after reset.
 Squint stage and reports
 ========================
 
-The squint stage takes a pair only when it can take all eight paths, and the
-solvers hold their outputs until then. It takes the paths one at a time, with an
-iterative divider that produces one quotient bit per cycle, and hands eight path
-records to the report unit. A path takes 35 cycles: a select step that registers the
-chosen path's atom, metrics and report gains, a load step, a negate step, 14 divider
-steps, a scale step, 16 steps of the shift-add multiplier and the record. A pair
-therefore takes about 285 cycles, far less than the pair interval of about 6,000.
+The squint stage takes a pair only while it is idle, and the solvers hold their
+outputs until then. It captures all eight paths and their report gains at the
+take, so the solvers start the next pair at once, and then works the paths one at
+a time, with an iterative divider that produces one quotient bit per cycle. A path
+takes 35 cycles: a select step that registers the path's atom and metrics, a load
+step, a negate step, 14 divider steps, a scale step, 16 steps of the shift-add
+multiplier and a store step that keeps the path's angle. Once the eighth angle is
+stored, the stage offers the pair's eight records to the report unit on
+consecutive cycles, so a pair packet holds the report stream for eight cycles,
+plus the report unit's idle cycle between packets. With the stream free, the stage
+is idle again 290 cycles after the take (280 for the paths, 8 for the records, one
+for the report unit's grant and one for the last record to be taken), far less
+than the pair interval of about 6,000.
 The divider has a trial subtractor of its own, separate from the numerator's.
 
 The ratio table has 32 entries and is loaded over the ring. Its read is registered,
@@ -666,8 +672,9 @@ about 11 and 13 cycles under their bound.
      - 61,133 (fails)
 
 At 6 lanes the workload run gave the figures below, once for the lane trial at the
-first synthesis and once on the pipelined RTL. The pipelining added 34 cycles to a
-pair. The third goal is met because the loops as built (84, 110 and 141 cycles) stay
+first synthesis and once on the RTL as built. The pipelining added 34 cycles to a
+pair, and the squint stage's store step and back-to-back records 9 cycles to an
+occasion. The third goal is met because the loops as built (84, 110 and 141 cycles) stay
 well under the bound, and it would fail for loops within about 11 cycles of it on
 average.
 
@@ -677,7 +684,7 @@ average.
    * - Figure
      - Goal
      - Lane trial
-     - Pipelined RTL
+     - As built
    * - ``bench_lanes``
      - 6 to 10
      - 6
@@ -685,11 +692,11 @@ average.
    * - ``bench_occasion_cycles``
      - at most 625,000
      - 384,990
-     - 387,174
+     - 387,183
    * - ``occasion_cycles_beyond_sweeps``
      - at most 57,856
      - 35,465
-     - 37,649
+     - 37,658
    * - ``bench_pair_cycles``
      - at most 6,308 (bench check)
      - 6,011
@@ -1203,8 +1210,15 @@ Verification
 The testbench ``aoa_tb`` drives the estimate stream, the ring and the report stream
 and checks the records that leave the block against those that the reference model
 expects. Its runs are workload, repetitions, special, threshold, framing,
-backpressure, midsolve, core_reset, ring_reset and both_resets. The solver's loop
-assertion and the Gram-Schmidt unit's checks are on in all of them.
+backpressure, short_solves, midsolve, core_reset, ring_reset and both_resets. The
+solver's loop assertion and the Gram-Schmidt unit's checks are on in all of them.
+The report monitor fails a packet whose records do not follow each other on
+consecutive cycles while ``rpt_tready`` is high. In workload, repetitions and
+short_solves, ``est_ready`` may be low inside an occasion for at most 10 cycles:
+one packet of eight records ahead of a power packet, the report unit's idle
+cycle and the ``est_ready`` register. short_solves stops every problem at its
+first check (path limit 1, THRESHOLD all ones), so the squint stage sends pair
+packets as fast as it can while a second occasion arrives back to back.
 
 The last mutation run, on the pipelined RTL with the exact pair check, caught 30
 of 30 mutants in the all draw and 19 of 20 in the control draw. Line coverage was
@@ -1240,8 +1254,8 @@ Sign-off
 ========
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` with the
-locked limits file. The limits hold the planned cells (100,000 as a ceiling, which
-the synthesized design exceeds, section Risks), the SS, TT and FF corners, the clock
+locked limits file. The limits hold the specification's ceiling of 270,000 cells,
+which the design meets (section Risks), the SS, TT and FF corners, the clock
 and port budgets by mode, a longest ``set_max_delay`` of 1.0 ns, M7 as the top
 signal layer and M9 for supplies, the 2.5% drop, the macros' 2.0 mW and the
 throughput goals. The command checks the testbench on RTL and netlists, coverage and
@@ -1264,10 +1278,11 @@ analysis.
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` and the flow through
 global placement, with ``signoff run --early`` on the placed database, a check of
 the placed design against the floorplan and scan targets, and that check's own
-test on a spoiled copy of the database. ``make signoff`` rebuilds everything from
-a clean checkout to GDS and runs the command and the project's own checks; run m3
-was built stage by stage instead, and ``make signoff`` has not yet been run from a
-clean checkout. The ECO is not built yet. The bench's figures are
+test on a spoiled copy of the database. From an empty build folder,
+``make signoff`` builds the frozen block and its final stage, the kit-update ECO
+(``eco/`` and ``flow/kit.mk``), both sign-off runs with the project's own checks,
+and the views of both databases. Run m15 was the first such run, started at
+commit ``3ea9b18`` and resumed through its stamps. The bench's figures are
 defined in section Throughput.
 
 
@@ -1353,7 +1368,7 @@ Risks
   lost a third to the top.
 - At 6 lanes the third throughput goal holds only while the loops stay on average
   about 11 cycles under the 192-cycle bound. The pipelined loops take 84, 110 and
-  141 cycles, and the workload leaves 37,649 cycles against 57,856. A stage added
+  141 cycles, and the workload leaves 37,658 cycles against 57,856. A stage added
   to the Gram-Schmidt bank lengthens a loop by up to four cycles, once for every
   wait on the bank, and a stage added to the pick by one. The loop assertion and
   the workload's figures show the margin after every change.
