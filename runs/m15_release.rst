@@ -265,6 +265,27 @@ final database and ``make views-compare`` compared its timing models with the
 block's own port paths (``build/views/frozen/model_compare.txt``); the
 integration notes are not yet brought to these figures.
 
+Kit ECO on the final database
+=============================
+
+``make signoff`` at ``3e65dac`` (2026-12-28 08:53 UTC) resumed through the
+stamps, kept the final database and its views, and ran the kit ECO on 12
+threads. The kit bars 93 cells, none of which is in the block. The first
+round's repair added 25 cells, resized 12 and moved 1 (37 cells, 0.02%), and
+routed the whole block again in 117 min. Detailed routing took 1 h 53 min at a
+46.1 GB peak. Its first three iterations left 41,569, 5,577 and 3,551
+violations, and it ended with none.
+
+On the kit's parasitics the routed round read setup +6.6 ps at SS, hold
++6.1 ps at FF and removal +7.1 ps, with two pins over the 320 ps slew limit
+(``_163841_/A2`` at 338.5 ps and ``_236563_/A2`` at 330.7 ps). The first
+round had repaired slew with 10% to spare, where the repair at global route
+keeps 25%. The second round buffered those two nets (9 buffers in 7 nets),
+repaired setup on 17 endpoints for its 20 ps margin and began to route the
+whole block again; the session ended during that routing, and the build
+folder did not survive to the next session. Neither ECO database was signed
+off.
+
 What was not done
 =================
 
