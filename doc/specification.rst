@@ -1298,7 +1298,7 @@ later RTL change sets ``AOA_CELL_AREA`` to 19,390.5 so that the outline stays. A
 later RTL change needs a reason from a report, a review or a failing test, and
 names it in its commit.
 
-Two changes followed the freeze. The select registers were copied in the
+Three changes followed the freeze. The select registers were copied in the
 correlator (commit ``0a17df3``), with the select-register report of run m4 as
 the reason. Later, the correlator lanes' carry-save registers kept only the bits
 that carry information, with sign-off's ``rtl`` report of 84 registers that never
@@ -1309,6 +1309,13 @@ constant, and that the new lane equals it from the first lane clock on. Its
 synthesis keeps every register and clock gate by name but maps the logic into
 135,650 cells where the frozen RTL gave 134,850, so the frozen block is rebuilt
 from it (run m15) inside the frozen outline.
+The third change is the squint stage's store step (section Squint stage and
+reports), with the bench's failing short_solves run as the reason: with every
+problem stopped at its first check and a second occasion sent back to back,
+each pair packet held the report stream for about 250 cycles, and
+``est_ready`` fell for 218 cycles in every symbol. Synthesis of the changed RTL
+gives 134,745 cells, and the frozen block is rebuilt from it (run m16) inside
+the frozen outline.
 
 The frozen outline's die width and height (332.59 x 220.32 um) are goals of the
 sign-off configuration, each within 0.1 um.

@@ -533,6 +533,19 @@ this folder.
      - 309 at global route; 0 at the macro inputs
      - 46.5 GB (14 threads)
      - Run m15: release 1.1, one make signoff from an empty build folder
+   * - m16
+     - ``aeb75ce``: the squint stage's back-to-back pair records, the shift-mode ring budget and the ECO rounds' 25% slew margin; ``make signoff`` from an empty build folder
+     - detailed routing stopped at iteration 6 with 2 violations (1 h 58 min); routed setup -0.1 ps, hold -1.6 ps, no electrical miss; the final stage's first round changed 207 cells and began to route the whole block again, which could not end within the session
+     - -15.9 after the tree stage; -20.9 at global route (20 ps margin); -0.1 routed
+     - 2 routed
+     - -1.6 routed (FF)
+     - 0
+     -
+     - 134,745 (synthesis)
+     -
+     - 835 at global route
+     - 46.2 GB (14 threads)
+     - Run m16: the frozen block rebuilt after the report repair
 
 History
 =======
@@ -695,3 +708,24 @@ Closed by release 1.0:
   (``make views-compare``); and the integration notes,
   with run m14's figures.
 
+
+After release 1.0 the flow changed as follows (run m15's figures):
+
+- The correlator lanes register only their information bits (``make
+  lane-proof`` proves the change), so ``rtl`` passes.
+- The don't-use list is applied before every repair: no SLVT sequential
+  cell (run m14: 332).
+- Each macro's clock lead is corrected at the tree stage by measurement, with
+  the lead read as the hold check reads it: no hold buffer at the macro
+  inputs (run m14: 1,128).
+- The repairs before routing keep margins from run m14's global-route to
+  routed correlation (setup 20 ps, slew 25%), and the tree stage repairs
+  removal in ``shift``: the final stage changed 16 cells (run m14: 155 and
+  29).
+- An ECO round repairs only when a check fails, and a round that changes
+  cells routes the whole block again, globally and in detail, up to iteration
+  30, in place of the held routing: no routing or DRC violation on run m15's
+  final database (run m14: 273 and 73 corner-spacing markers).
+  Threshold-voltage twins, which keep every wire, can be tried first
+  (``AOA_ECO_TWINS=1``); they are off, since the repair after them crashed on
+  run m15.

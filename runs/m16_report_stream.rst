@@ -1,0 +1,142 @@
+===========================================================
+Run m16: the frozen block rebuilt after the report repair
+===========================================================
+
+Run m16 is ``make signoff`` of commit ``aeb75ce``, started at 2026-12-28
+21:53 UTC from an empty build folder, on 8 threads, with detailed routing and
+the final stage's rounds on 14. It rebuilds the frozen block from the
+repaired RTL inside the frozen outline, with the frozen macros, pins and
+power grid. Against run m15 three inputs changed:
+
+- The squint stage keeps each path's angle and offers the pair's eight
+  records on consecutive cycles (commit ``d378327``). The reason is the
+  bench's short_solves run: with every problem stopped at its first check
+  and a second occasion sent back to back, a pair packet held the report
+  stream for about 250 cycles, ``est_ready`` fell for up to 218 cycles in
+  every symbol, and the second occasion took 8,547 cycles to enter instead
+  of 2,048.
+- The ring ports' budget in ``shift`` is 30% of the 10 ns period, as for
+  every other port, where it was 3.6 ns in both modes.
+- The ECO rounds repair slew with 25% to spare instead of 10%, since the kit
+  ECO's first round on run m15 left two pins over the limit once the whole
+  block was routed again.
+
+Bench and RTL
+=============
+
+``signoff run --only bench,coverage,mutants`` on the repaired RTL with the
+new bench: 15 of 15 bench items, 99.4% of lines and 97.4% of branches,
+30 of 30 mutants in the all draw and 19 of 20 in the control draw (the
+survivor is mutant 99, which the specification already records as
+equivalent). The workload now takes 387,183 cycles an occasion and leaves
+37,658 beyond the sweeps (387,174 and 37,649 before); the pair interval stays
+6,045 cycles. The old squint stage fails short_solves and workload under the
+new bench.
+
+The stress cases of the report path were run outside the bench, with port
+monitors bound into the design, at 6, 8 and 10 lanes (``LANES`` set in a
+copy of the package). Under a steady stream of power and error packets an
+occasion grows by at most 6 cycles and the pair interval moves by at most
+5 cycles either way; nothing accumulates.
+
+.. code-block:: text
+
+   lanes   workload occasion   beyond sweeps   pair    with 1-symbol error stream
+   6       387,183             37,658          6,045   387,183
+   8       297,583             35,439          4,645   297,589
+   10      248,431             38,716          3,877   248,431
+
+A second draw of mutants (``--seed 2``) caught 23 of 30 in the all draw
+and 19 of 20 in the control draw. None of its survivors is in the squint
+stage's changed code or the report unit; they lie in the solver, the
+asynchronous FIFOs, the measurement buffer, the reset synchronizer and the
+correlator, and one in the squint stage's select gate. They were not
+chased, and no test was added for them.
+
+Stages to detailed routing
+==========================
+
+Synthesis mapped 134,745 cells (run m15: 135,650). Figures at SS in the
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run m15
+     - Run m16
+   * - Setup after the tree stage's repair
+     - no failing endpoint
+     - -15.9 ps, 17 endpoints
+   * - Removal in ``shift`` at the tree stage (SS / FF)
+     - +41.0 / +20.7 ps after 8 delay buffers
+     - +46.3 / +19.8 ps after 9 delay buffers
+   * - Electrical repair at global route (25% margin)
+     - 1,271 buffers in 672 nets, 742 cells resized
+     - 1,228 buffers in 641 nets, 774 cells resized
+   * - Setup after the repair at global route
+     - +18.0 ps
+     - -20.9 ps, 52 endpoints
+   * - Hold buffers at global route
+     - 309
+     - 835
+   * - Global route overflow
+     - 0
+     - 0
+   * - Global route stage
+     - 34 min 22 s
+     - 55 min (setup repair 26 min)
+
+Detailed routing
+================
+
+Detailed routing started at 23:42 UTC on 14 threads and took 1 h 58 min at a
+peak of 46.2 GB. It stopped at the flow's last iteration (6) with two
+violations, both at (137.2, 162.6) um near the squint stage's ratio table:
+a short on M2 between two of its clock-gate leaf nets, and a spacing on M3
+between ``threshold[5]`` and ``VSS``.
+
+.. code-block:: text
+
+   iteration    0       1      2      3    4    5   6
+   violations   45,623  5,574  3,582  125  13   3   2
+   minutes      30      39     24     14   6    4   1
+
+On extracted parasitics the routed database read setup -0.1 ps at SS on one
+endpoint, hold -0.8 ps at SS (6 endpoints) and -1.6 ps at FF (one), removal
++35.0 ps at SS and +9.6 ps at FF in ``shift``, and no pin over a limit
+(run m15: setup +0.3 ps, one hold miss of 2.3 ps).
+
+Final stage
+===========
+
+The final stage's first round started at 01:52 UTC. Since setup and hold
+failed, every repair ran with its margins:
+
+.. code-block:: text
+
+   repair_design (25% slew)   139 buffers in 108 nets, 15 resized   setup -0.1 ps, hold -12.7 ps
+   setup (20 ps margin)       9 buffers, 15 resized, 18 pin swaps  setup -17.3 ps, 8 endpoints
+   repair_design again        4 buffers
+   hold                       32 buffers                           hold +6.4 ps SS, +5.2 ps FF
+   in all                     207 of 149,809 cells changed (0.14%)
+
+The setup repair made setup worse on its own estimates. Its table reached
++8.5 ps at move 23 and then fell to -34.4 ps and -73.5 ps while it chased
+the 20 ps margin with pin swaps; the state that it kept reads -17.3 ps.
+In the round the changed nets are estimated from their Steiner trees and
+every other net keeps its extracted parasitics, so a net that a move
+touched and a later move put back may keep its estimate. Which of these
+causes the loss was not traced. The round then removed every signal wire
+and began to route the whole block again, which takes about two hours; the
+routing could not end within the session, and the final database was not
+written.
+
+What was not done
+=================
+
+The final database of the repaired RTL, its sign-off, the kit-update ECO on
+it and the ECO's sign-off were not reached. The layout picture
+(``m16_layout.png``) shows the routed database before the final stage; it
+matches run m15's placement by unit. The tree stage's removal repair still
+estimates clock wires at the platform's resistance (the record of run m15).
