@@ -1176,7 +1176,9 @@ change, estimated until routed (run k6 lost 12 ps that way), and the spread of
 routing the whole block again. Their slew margin is the 25% kept at global
 route for the same reason: with 10%, the kit ECO's first round on run m15 left
 two pins 10.7 and 18.5 ps over the limit once the block was routed again.
-Threshold-voltage twins, which keep every wire,
+The rounds' setup repair makes no pin swaps: on run m16's routed database
+they took it from +8.5 ps to a kept state of -17.3 ps on its own estimates,
+where without them it ended at +5.7 ps. Threshold-voltage twins, which keep every wire,
 can mend setup and hold first (``AOA_ECO_TWINS=1``, 5 ps to spare), so that a
 round changes no routing when they mend every miss. They are off by default,
 since on run m15 the repair after them stopped in a segmentation fault.

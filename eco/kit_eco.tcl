@@ -223,8 +223,9 @@ if {$repair} {
 
   # Setup
   # Buffers are kept, so that no cell of the frozen database is removed.
+  # Pin swaps are left out, as in the final stage's rounds (flow/eco_timing.tcl).
   aoa_eco::repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-    -skip_buffer_removal -verbose
+    -skip_buffer_removal -skip_pin_swap -verbose
   aoa_eco::report setup
 
   # Electrical, where setup repair left slow edges

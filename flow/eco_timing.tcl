@@ -64,10 +64,13 @@ if {$repair} {
 
 # Setup
 # Buffers are kept, so that every port keeps its own buffer. Where setup
-# repair left slow edges, the electrical repair runs again.
+# repair left slow edges, the electrical repair runs again. Pin swaps are
+# left out: on run m16's routed database they took the repair from +8.5 ps
+# to a kept state of -17.3 ps on its own estimates, and without them it ended
+# at +5.7 ps.
 if {$repair} {
   aoa_eco::repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-    -skip_buffer_removal -verbose
+    -skip_buffer_removal -skip_pin_swap -verbose
   aoa_eco::report setup
   aoa_eco::report_changes setup
   repair_design -slew_margin $aoa_eco::slew_margin -verbose

@@ -126,11 +126,25 @@ The setup repair made setup worse on its own estimates. Its table reached
 the 20 ps margin with pin swaps; the state that it kept reads -17.3 ps.
 In the round the changed nets are estimated from their Steiner trees and
 every other net keeps its extracted parasitics, so a net that a move
-touched and a later move put back may keep its estimate. Which of these
-causes the loss was not traced. The round then removed every signal wire
-and began to route the whole block again, which takes about two hours; the
-routing could not end within the session, and the final database was not
-written.
+touched and a later move put back may keep its estimate. The round then
+removed every signal wire and began to route the whole block again. That
+routing takes about two hours and could not end within the session, so it
+was stopped at 02:03 UTC, and the final database was not written.
+
+Two probes then ran the round's first steps on the same database, each in a
+session of its own on 7 threads, with the setup repair changed:
+
+.. code-block:: text
+
+   setup repair                  setup at SS after it   same, every net estimated
+   20 ps margin (the round)      -17.3 ps, 8 endpoints
+   20 ps margin, no pin swaps    +5.7 ps                -12.1 ps, 4 endpoints
+   no margin                     +2.6 ps                -14.1 ps, 4 endpoints
+
+The probes point at the pin swaps, so the rounds' setup repair now runs
+without them (``-skip_pin_swap``, in the final stage and the kit ECO).
+The figures with every net estimated show how far the Steiner estimates lie
+from the extracted wires, not the routed outcome.
 
 What was not done
 =================
