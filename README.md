@@ -56,7 +56,8 @@ Open (rows in `signoff/pending`):
   and `drc` (343) on markers of the held routing; run m15's kit ECO routed
   its first round to no violation but was not signed off.
 - A second draw of mutants (`--seed 2`) leaves 7 of 30 alive in the all
-  draw, none in the repaired code; they have no test yet.
+  draw and 1 of 20 in the control draw, none in the repaired code (record:
+  Run m16).
 - Detailed routing peaks at 46.2 GB (run m16), above the 36 GB aimed at,
   and `make signoff` has not yet run in one piece.
 - Release 1.1 is not made. Release 1.0 (tag `v1.0`, commit `d7507e3`) is
@@ -77,7 +78,7 @@ figures are the current RTL's.
 |---|---|---|---|
 | core clock, setup | 1.0 ns, 3% uncertainty, 5% derates, at SS, TT and FF | +5.4 ps at worst; `slack` passes | +10.1 ps at worst; `slack` passes |
 | hold and removal | 8 ps uncertainty, every corner, both modes | +4.8 ps at worst | +7.4 ps at worst |
-| port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns; 30% of the period in `shift` | `sdc` and `slack` pass; port registers within 18.9 ps of their mean on `clk` and 12.9 ps on `ring_clk` at SS | within 15.5 ps on `clk` and 11.8 ps on `ring_clk` at SS |
+| port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns; 30% of the period in `shift` | `sdc` and `slack` pass, with the ring ports timed at 3.6 ns in `shift` too (the SDC before `d378327`); port registers within 18.9 ps of their mean on `clk` and 12.9 ps on `ring_clk` at SS | the same SDC; within 15.5 ps on `clk` and 11.8 ps on `ring_clk` at SS |
 | clock slew | 60 ps at TT | 39.4 ps; `clocks` passes | 41.7 ps; `clocks` passes |
 | slew and capacitance | the Liberty limits (320 ps slew) | `electrical` passes | `electrical` passes |
 | outline | die 73,200 to 73,350 um2, 1.5:1 | 332.59 x 220.32 um (73,275 um2) | kept (`frozen` passes) |
