@@ -146,6 +146,13 @@ without them (``-skip_pin_swap``, in the final stage and the kit ECO).
 The figures with every net estimated show how far the Steiner estimates lie
 from the extracted wires, not the routed outcome.
 
+The final stage's first round with ``-skip_pin_swap`` was then run as a trial
+on the same database, stopped after global routing of the changed nets
+(``AOA_ECO_STOP=global_route``, 8 threads, 16 min): setup +5.7 ps at SS,
+hold +6.4 ps at SS and +5.2 ps at FF, 200 cells changed (0.13%), 397 nets to
+route, no global-route overflow. The round's own routing of the whole block
+was not run.
+
 What was not done
 =================
 

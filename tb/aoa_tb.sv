@@ -753,15 +753,29 @@ module aoa_tb;
   // while later READ_ADDR writes still arrive. Only the newest read may set NODE_STATUS bits
   // 3 and 4, and READ_DATA then holds its answer (0 after a read error).
   task automatic read_burst(input logic [23:0] address [8], input logic [31:0] value [8]);
+    logic [23:0] addresses [$];
+    logic [31:0] values [$];
+    foreach (address[index]) begin
+      addresses.push_back(address[index]);
+      values.push_back(value[index]);
+    end
+    read_series(addresses, values);
+  endtask
+
+  task automatic read_series(input logic [23:0] address [$], input logic [31:0] value [$]);
     ring_packet_t answer;
     logic [31:0]  status;
     logic [31:0]  data;
     logic [31:0]  settled;
-    int           tags [8];
+    int           tags [$];
+    int           tag;
     int           newest;
     int           count;
     bit           mapped;
-    foreach (address[index]) u_ring.submit(u_ring.make(CMD_WRITE, ADDR_READ_ADDR, {8'h0, address[index]}), 0, tags[index]);
+    foreach (address[index]) begin
+      u_ring.submit(u_ring.make(CMD_WRITE, ADDR_READ_ADDR, {8'h0, address[index]}), 0, tag);
+      tags.push_back(tag);
+    end
     newest = -1;
     foreach (tags[index]) begin
       u_ring.collect(tags[index], answer);
@@ -810,6 +824,8 @@ module aoa_tb;
     int           capacity;
     int           second_first;
     ring_packet_t answer;
+    logic [23:0]  addresses [$];
+    logic [31:0]  values [$];
     reset_both();
     load_case("midsolve", 0, 0);
     load_second_tables("midsolve");
@@ -944,6 +960,16 @@ module aoa_tb;
     read_burst('{24'h300000, 24'h010003, 24'h300000, 24'h010003, 24'h300000, 24'h010003, 24'h300000,
                  ADDR_THRESHOLD},
                '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, case_config[12]});
+
+    // The node drains answers at most every other ring cycle, so reads in 32 consecutive
+    // slots fill the answer FIFO and keep it full while its read pointer goes round.
+    addresses.delete();
+    values.delete();
+    for (int index = 0; index < 32; index++) begin
+      addresses.push_back(index % 2 ? ADDR_THRESHOLD : ADDR_CONTROL);
+      values.push_back(index % 2 ? case_config[12] : case_config[11]);
+    end
+    read_series(addresses, values);
     check_idle();
   endtask
 
@@ -1085,6 +1111,27 @@ module aoa_tb;
     u_ring.core_read_expect(ADDR_THRESHOLD, case_config[2]);
     u_ring.clear_core_was_reset();
     wait_partial(0, 16);
+    release_reads();
+  endtask
+
+  // Node reads on the last ring edge of a ring reset and the three edges after it, so that
+  // they are sampled at the first four edges after release. The first three are lost.
+  task automatic release_reads();
+    ring_packet_t answer;
+    int           tags [4];
+    wait_ring_edges(1);
+    #(0.37ns);
+    ring_rst_n = 1'b0;
+    #(5.0 * ring_period * 1ns + 1ps);
+    foreach (tags[index]) u_ring.submit(u_ring.make(CMD_READ, ADDR_NODE_ID, 32'h0), 1, tags[index]);
+    #(ring_period * 1ns - 1ps);
+    ring_rst_n = 1'b1;
+    foreach (tags[index]) begin
+      u_ring.collect(tags[index], answer);
+      if (index < 3 && answer.command != CMD_NONE)
+        fail($sformatf("node read sampled at ring edge %0d after ring_rst_n rose answered %0d", index + 1,
+                       answer.command));
+    end
   endtask
 
   task automatic test_both_resets();

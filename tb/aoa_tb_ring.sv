@@ -26,6 +26,8 @@ module aoa_tb_ring (
 
   // A packet is dropped at most this many ring edges after ring_rst_n rises
   localparam int RING_SETTLE = 5;
+  // and always at the first three edges, before the synchronized reset can release the node
+  localparam int RING_LOST = 4;
 
   // The node must see the core in reset after rst_n has been low for this many ring edges
   localparam int CORE_SEEN_LOW = 4;
@@ -45,6 +47,7 @@ module aoa_tb_ring (
     logic         read_ok;
     logic         busy_must;
     logic         drop_ok;
+    logic         drop_must;
     logic [1:0]   status_bit0;
     logic [1:0]   status_bit1;
     logic         read_addr_known;
@@ -130,6 +133,7 @@ module aoa_tb_ring (
     result = entry;
     address = entry.packet.address;
     result.drop_ok = ring_high_run < RING_SETTLE;
+    result.drop_must = ring_reset_done && ring_high_run >= 1 && ring_high_run < RING_LOST;
     result.pass = 0;
     result.ack_ok = 0;
     result.busy_ok = 0;
@@ -224,6 +228,8 @@ module aoa_tb_ring (
       if (entry.origin == FROM_BULK) bulk_answer(entry.tag, CMD_NONE);
       return;
     end
+    if (entry.drop_must)
+      fail($sformatf("ring packet sampled in the first three ring edges after ring_rst_n rose was answered: %s", what));
     forwarded++;
     if (entry.pass) begin
       if (answer != entry.packet)
