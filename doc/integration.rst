@@ -171,8 +171,11 @@ and within 12.9 ps of theirs on ``ring_clk`` (199 ps at SS), as sign-off's
 
 Every output comes from a flop. ``est_ready``, ``rpt_tvalid`` and
 ``ring_out_valid`` are also gated by their domain's reset port, without a register
-in shift mode. On run m15's final database every port meets its budget
-at SS, TT and FF (sign-off's ``slack`` passes all 45 items in both modes).
+in shift mode. In shift mode every port has 30% of the 10 ns period. On run
+m15's final database every port meets its budget at SS, TT and FF (sign-off's
+``slack`` passes all 45 items in both modes), with the ring ports timed at
+3.6 ns in shift as well, since that run predates the shift budget of the ring
+ports.
 
 ``make views-compare`` times the block's own port paths at each corner, with the
 SPEF and the full constraints, and sets them against the models' arcs. The

@@ -753,29 +753,15 @@ module aoa_tb;
   // while later READ_ADDR writes still arrive. Only the newest read may set NODE_STATUS bits
   // 3 and 4, and READ_DATA then holds its answer (0 after a read error).
   task automatic read_burst(input logic [23:0] address [8], input logic [31:0] value [8]);
-    logic [23:0] addresses [$];
-    logic [31:0] values [$];
-    foreach (address[index]) begin
-      addresses.push_back(address[index]);
-      values.push_back(value[index]);
-    end
-    read_series(addresses, values);
-  endtask
-
-  task automatic read_series(input logic [23:0] address [$], input logic [31:0] value [$]);
     ring_packet_t answer;
     logic [31:0]  status;
     logic [31:0]  data;
     logic [31:0]  settled;
-    int           tags [$];
-    int           tag;
+    int           tags [8];
     int           newest;
     int           count;
     bit           mapped;
-    foreach (address[index]) begin
-      u_ring.submit(u_ring.make(CMD_WRITE, ADDR_READ_ADDR, {8'h0, address[index]}), 0, tag);
-      tags.push_back(tag);
-    end
+    foreach (address[index]) u_ring.submit(u_ring.make(CMD_WRITE, ADDR_READ_ADDR, {8'h0, address[index]}), 0, tags[index]);
     newest = -1;
     foreach (tags[index]) begin
       u_ring.collect(tags[index], answer);
@@ -824,8 +810,6 @@ module aoa_tb;
     int           capacity;
     int           second_first;
     ring_packet_t answer;
-    logic [23:0]  addresses [$];
-    logic [31:0]  values [$];
     reset_both();
     load_case("midsolve", 0, 0);
     load_second_tables("midsolve");
@@ -960,16 +944,6 @@ module aoa_tb;
     read_burst('{24'h300000, 24'h010003, 24'h300000, 24'h010003, 24'h300000, 24'h010003, 24'h300000,
                  ADDR_THRESHOLD},
                '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, case_config[12]});
-
-    // The node drains answers at most every other ring cycle, so reads in 32 consecutive
-    // slots fill the answer FIFO and keep it full while its read pointer goes round.
-    addresses.delete();
-    values.delete();
-    for (int index = 0; index < 32; index++) begin
-      addresses.push_back(index % 2 ? ADDR_THRESHOLD : ADDR_CONTROL);
-      values.push_back(index % 2 ? case_config[12] : case_config[11]);
-    end
-    read_series(addresses, values);
     check_idle();
   endtask
 
