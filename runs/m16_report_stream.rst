@@ -50,8 +50,21 @@ A second draw of mutants (``--seed 2``) caught 23 of 30 in the all draw
 and 19 of 20 in the control draw. None of its survivors is in the squint
 stage's changed code or the report unit; they lie in the solver, the
 asynchronous FIFOs, the measurement buffer, the reset synchronizer and the
-correlator, and one in the squint stage's select gate. They were not
-chased, and no test was added for them.
+correlator, and one in the squint stage's select gate. The ring model
+now fails an answer to a packet sampled at the first three ``ring_clk``
+edges after the ring reset's release, and ``ring_reset`` sends reads at
+edges 1 to 4 after one more reset (commit ``fe5df51``). That kills mutant 16
+(the ring reset synchronizer's first stage never reset). The draw then
+catches 24 of 30 (at least 85% is asked) and 19 of 20; the default draw
+still passes (30 of 30, 19 of 20). Of the survivors, as read from the RTL
+and not proven: 7 (an invalid path's metric), 13 (the squint select gate
+clocked on the falling edge) and 104 (the correlator's busy term, which the
+solver never meets) change no port in zero-delay simulation; 8 changes only
+READ_DATA before the newest answer, which the interface leaves undefined; 12
+needs a pair 0 whose bands finish at different times, which no case has;
+for 19 (the response FIFO's full flag) a 32-read burst did not kill it, and
+whether that FIFO ever fills was not checked; 21 is probably equivalent. No
+test was added for them.
 
 Stages to detailed routing
 ==========================

@@ -55,9 +55,10 @@ Open (rows in `signoff/pending`):
   last signed off is release 1.0's (run k6), which fails `routing` (1,004)
   and `drc` (343) on markers of the held routing; run m15's kit ECO routed
   its first round to no violation but was not signed off.
-- A second draw of mutants (`--seed 2`) leaves 7 of 30 alive in the all
-  draw and 1 of 20 in the control draw, none in the repaired code (record:
-  Run m16).
+- A second draw of mutants (`--seed 2`) leaves 6 of 30 alive in the all
+  draw and 1 of 20 in the control draw, none in the repaired code; three are
+  judged equivalent by reasoning, not proven, and three have no test yet
+  (record: Run m16).
 - Detailed routing peaks at 46.2 GB (run m16), above the 36 GB aimed at,
   and `make signoff` has not yet run in one piece.
 - Release 1.1 is not made. Release 1.0 (tag `v1.0`, commit `d7507e3`) is
