@@ -281,21 +281,28 @@ signoff-eco: eco
 # stamps. The frozen block's sign-off (about 20 GB) and views run first, side
 # by side, so that its figures do not wait for the kit ECO. The kit ECO, whose
 # detailed routing peaks near 46 GB, then runs alone, and its sign-off and
-# views follow side by side. Every step after the final stage runs even when
-# another fails, and the target fails if any did. Start and end times go to
+# views follow side by side. With KIT_ECO_BESIDE=1 the kit ECO starts beside
+# the frozen sign-off instead: its kit swap, timing repair and global routing
+# come first (about 20 minutes), so its detailed routing meets only the end
+# of the frozen sign-off, and the whole takes about 40 minutes less; the two
+# together need more than the machine's 47 GB, so this wants swap space.
+# Every step after the final stage runs even when another fails, and the
+# target fails if any did. Start and end times go to
 # build/signoff_times.txt.
+KIT_ECO_BESIDE ?= 0
 SIGNOFF_STEP = $(MAKE) --no-print-directory $(1) > $(BUILD)/make_$(1).log 2>&1
 signoff:
 	mkdir -p $(BUILD)
-	echo "start $$(date -u +%FT%TZ) $$(git rev-parse --short HEAD 2>/dev/null)" >> $(BUILD)/signoff_times.txt
+	echo "start $$(date -u +%FT%TZ) $$(git rev-parse --short HEAD 2>/dev/null) KIT_ECO_BESIDE=$(KIT_ECO_BESIDE)" >> $(BUILD)/signoff_times.txt
 	status=0; \
 	$(MAKE) --no-print-directory final || { echo "final failed $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; exit 1; }; \
 	echo "final $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
 	$(call SIGNOFF_STEP,signoff-frozen) & frozen=$$!; \
+	if [ "$(KIT_ECO_BESIDE)" = 1 ]; then $(call SIGNOFF_STEP,eco) & eco=$$!; fi; \
 	$(call SIGNOFF_STEP,views) || status=1; \
 	wait $$frozen || status=1; \
 	echo "signoff-frozen $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
-	$(call SIGNOFF_STEP,eco) || status=1; \
+	if [ "$(KIT_ECO_BESIDE)" = 1 ]; then wait $$eco || status=1; else $(call SIGNOFF_STEP,eco) || status=1; fi; \
 	echo "eco $$(date -u +%FT%TZ)" >> $(BUILD)/signoff_times.txt; \
 	$(call SIGNOFF_STEP,signoff-eco) & eco=$$!; \
 	$(call SIGNOFF_STEP,views-eco) || status=1; \
