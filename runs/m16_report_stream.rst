@@ -166,6 +166,86 @@ hold +6.4 ps at SS and +5.2 ps at FF, 200 cells changed (0.13%), 397 nets to
 route, no global-route overflow. The round's own routing of the whole block
 was not run.
 
+Final stage, second start
+=========================
+
+``make signoff`` at ``a2fa596`` started at 2026-12-29 03:48 UTC in the same
+build folder. Its stamps kept every stage to detailed routing, and the final
+stage ran again from the routed database, since its inputs had changed
+(``-skip_pin_swap``, commit ``fef914d``). At 05:19 UTC the make's recipe
+shell was stopped with the final stage's make left running, and a new
+``make signoff KIT_ECO_BESIDE=1`` (commit ``779323d``) was set to start
+when the final stage ended, so that the kit ECO could start beside the
+frozen sign-off.
+
+Round 1 found 1 setup and 7 hold misses and no electrical one, and ran every
+repair with its margins, as in the trial:
+
+.. code-block:: text
+
+   repair_design (25% slew)   139 buffers, 15 resized
+   setup (20 ps margin)       5 buffers, 5 resized       (no pin swaps)
+   repair_design again        4 buffers
+   hold                       32 buffers                  estimated: setup +5.7 ps, hold +5.2 ps FF
+   in all                     200 of 149,809 cells changed (0.13%), 397 nets
+
+It then routed the whole block again: global routing in 1 min (total
+1,289,448 um, no overflow), detailed routing on 14 threads in about 2 h
+20 min at a peak of 46.5 GB, to no violation at iteration 8. The round took
+162 minutes.
+
+.. code-block:: text
+
+   iteration    0       1      2      3    4    5   6   7   8
+   violations   43,191  5,898  3,794  108  17   2   1   1   0
+   minutes      37      43     27     16   6    5   2   2
+
+On extracted parasitics the routed round read:
+
+.. code-block:: text
+
+   func SS:   setup -24.2 ps (6 endpoints, -95 ps in all)    hold +14.8 ps
+   func FF:   setup +216.2 ps                                  hold -10.5 ps (20 endpoints, -74 ps)
+   shift:     removal +43.1 ps at SS, +13.5 ps at FF
+   electrical: 45 pins over the 320 ps slew limit, the worst 521.9 ps (_161833_/B1)
+
+The routed database before the round had setup -0.1 ps, hold -1.6 ps and no
+pin over a limit. The worst slew misses are on nets that the round did not
+change: most are driven by the QN pin of a measurement-buffer scan flop
+(SDFHx1 or SDFHx2) with four loads. Their pins did not move, but the new
+routing took about twice the wire and twice the vias (read from the two
+databases' wires):
+
+.. code-block:: text
+
+   net        driver                                   pins' box (um)   wire before   wire after (um)
+   _021598_   u_meas_buffer.g_channel[6].word[118] QN  90.2 x 18.2      122.5         216.5
+   _021861_   u_meas_buffer.g_channel[7].word[116] QN  102.7 x 9.3      125.8         258.1
+   _020626_   u_meas_buffer.g_channel[2].word[46] QN   55.0 x 2.8       59.6          133.4
+   _082811_   _132415_ (NOR2x1)                        40.7 x 0.7       48.5          121.1
+   _021893_   u_meas_buffer.g_channel[7].word[84] QN   104.6 x 0.9      106.4         174.6
+   _005730_   u_ingress.new_word[3] QN                 43.1 x 3.6       84.5          119.4
+
+The block's total routed wire hardly changed (1,023,651 um before,
+1,027,880 um after), so the new routing moved detours from some nets to
+others. A round repairs the nets that fail on its parasitics and then routes
+every net again, so the next routing can undo what the last one reached:
+run m15's round 1 changed 16 cells and converged, this one changed 200 and
+did not. The ECO's global routing also runs in a session without the
+constraints, so it finds no clock net (the flow's global route found 4,515)
+and has no timing. The clock nets' routed wire stayed at about 86,900 um
+(86,888 before, 86,303 after), but their vias rose from 121,460 to 139,318,
+and single leaves changed by up to half (``clknet_leaf_83_clk`` 74.3 to
+112.0 um); how much of the hold misses at FF this explains was not measured.
+
+Round 2 started at 06:31 UTC on round 1's routed database. It buffered the 45
+slow pins (92 buffers, 33 resized), repaired setup and hold (169 cells
+changed in all, 395 nets; estimated setup +3.4 ps at SS, hold +5.0 ps at FF,
+no electrical miss) and began to route the whole block again; detailed
+routing started at about 06:50 UTC.
+
+Round 2's detailed routing was still running when this record was written.
+
 What was not done
 =================
 

@@ -46,11 +46,15 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-- Run m16 (`make signoff` of `aeb75ce` from an empty build folder) routed the
-  frozen block of the current RTL with 2 router violations; its final stage
-  began to route the whole block again for 207 changed cells and could not
-  end within the session. No final database of the current RTL exists, so it
-  is not signed off (record: Run m16).
+- Run m16 (`make signoff` of `aeb75ce` from an empty build folder, its final
+  stage again at `a2fa596`) routed the frozen block of the current RTL with 2
+  router violations. The final stage's first round changed 200 cells and
+  routed the whole block again to no violation, but then read setup -24.2 ps
+  at SS, hold -10.5 ps at FF and 45 pins over the slew limit, on nets that it
+  had not changed and that the new routing lengthened; its second round
+  repaired them and routes the whole block again. No final database of the
+  current RTL exists, so it is not signed off (record: Run m16; rows for
+  `routing`, `drc`, `slack` and `electrical`).
 - The kit-update ECO of the current RTL has not been built. The ECO database
   last signed off is release 1.0's (run k6), which fails `routing` (1,004)
   and `drc` (343) on markers of the held routing; run m15's kit ECO routed
@@ -59,7 +63,7 @@ Open (rows in `signoff/pending`):
   draw and 1 of 20 in the control draw, none in the repaired code; three are
   judged equivalent by reasoning, not proven, and three have no test yet
   (record: Run m16).
-- Detailed routing peaks at 46.2 GB (run m16), above the 36 GB aimed at,
+- Detailed routing peaks at 46.5 GB (run m16), above the 36 GB aimed at,
   and `make signoff` has not yet run in one piece.
 - Release 1.1 is not made. Release 1.0 (tag `v1.0`, commit `d7507e3`) is
   not signed off.
@@ -104,7 +108,7 @@ project's sign-off: only its `SIGNOFF PASS` verdict signs the design off.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check, and that check's own test on a spoiled database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/`; `make final` ends with the scripted ECO on the routed database: rounds that time both modes on extracted parasitics and, when a check fails, repair slew, setup, hold and removal with their margins and route the whole block again (`flow/eco_route.tcl`), until a round leaves nothing to route or three have run; a finished round is kept when make runs again |
-| `make signoff` | the release's sign-off: the flow to the final database, then `make signoff-frozen` (`signoff run --record` beside the project's own checks of the final database) beside the frozen views, then the kit-update ECO, then `make signoff-eco` beside the ECO's views, and the pin-order check; start and end times go to `build/signoff_times.txt` |
+| `make signoff` | the release's sign-off: the flow to the final database, then `make signoff-frozen` (`signoff run --record` beside the project's own checks of the final database) beside the frozen views, then the kit-update ECO, then `make signoff-eco` beside the ECO's views, and the pin-order check; with `KIT_ECO_BESIDE=1` the kit ECO starts beside the frozen sign-off instead (about 40 minutes sooner, with more than the machine's 47 GB in use, so swap space is needed); start and end times go to `build/signoff_times.txt` |
 | `make scan-shift`, `make four-state`, `make check-final`, `make check-floorplan-final` | the project's own checks of the final database, each also run by `make signoff` |
 | `make scan-shift-selftest`, `make four-state-selftest`, `make check-final-selftest`, `make scan-restitch-selftest`, `make port-buffers-selftest`, `make eco-names-selftest` | each own check, or guard, on a spoiled input, where it must fail or act |
 | `make macro-clock` | each macro's clock arrival against its channel registers, and the hold buffers at its pins (a report) |
