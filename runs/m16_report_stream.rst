@@ -244,13 +244,54 @@ changed in all, 395 nets; estimated setup +3.4 ps at SS, hold +5.0 ps at FF,
 no electrical miss) and began to route the whole block again; detailed
 routing started at about 06:50 UTC.
 
-Round 2's detailed routing was still running when this record was written.
+Its detailed routing took 1 h 49 min on 14 threads and left no violation at
+iteration 5 (43,369, 5,842, 3,909, 113, 2, 0); the round took 127 minutes.
+On extracted parasitics it read every check met:
+
+.. code-block:: text
+
+   func SS:   setup +5.3 ps      hold +15.6 ps
+   func FF:   setup +218.9 ps    hold +1.8 ps
+   shift:     removal +44.7 ps at SS, +14.1 ps at FF
+   electrical: 0 pins over a limit
+
+Round 3 read the same figures, changed nothing and kept the routing
+(FLW-1058), and the final stage wrote the final database and GDS.
+The final stage thus ran two rounds that routed the whole block (162 and 127
+minutes) where run m15's needed one.
+
+Sign-off of the final database
+==============================
+
+``make signoff-frozen`` ran from 08:47 to 09:29 UTC (commit ``49e3609``)
+beside ``make views``. The project's own checks of the final database
+passed (final check: SLVT 6.1% of 150,121 logic and clock cells, no SLVT
+sequential cell; floorplan check of the final database: 0 failures;
+four-state and scan-shift gate simulations). ``signoff run`` passed 24
+checks and failed routing, drc, slack and electrical only on their pending
+rows, which nothing failed under any more: the rows had been written for
+round 1's routed database. Its figures:
+
+.. code-block:: text
+
+   setup      +5.3 ps func SS (u_solver_hi Gram-Schmidt projection sum)
+   hold       +3.3 ps FF (correlator lane to dictionary scan input)
+   removal    +15.9 ps shift FF (ring_rst_n to the ring reset synchronizer)
+   power      105.94 mW (workload, TT), 86.93 mW of it the macros' stated power
+   IR drop    1.107% VSS, 0.961% VDD (static)
+   clocks     skew 56.0 ps, slew 32.8 ps, port skew 13.3 ps
+   area       23,783 um2 of cells, wire 1,017,615 um
+   size       126,296 cells of the 270,000 planned
+
+The four rows were then removed from the pending list, and the sign-off was
+run again (see below).
 
 What was not done
 =================
 
-The final database of the repaired RTL, its sign-off, the kit-update ECO on
-it and the ECO's sign-off were not reached. The layout picture
-(``m16_layout.png``) shows the routed database before the final stage; it
-matches run m15's placement by unit. The tree stage's removal repair still
+The kit-update ECO on the final database and the
+ECO's sign-off were not reached. The layout picture ``m16_layout.png``
+shows the routed database before the final stage, and
+``m16_final_layout.png`` the final database; both match run m15's
+placement by unit. The tree stage's removal repair still
 estimates clock wires at the platform's resistance (the record of run m15).

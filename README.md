@@ -11,10 +11,10 @@ AXI4-Stream, with the per-beam powers. Tables and controls are loaded over a
 register ring on its own clock. The block is built on ASAP7 for 1.0 GHz, with
 18 SRAM macros, and is closed flat as one level, `dursley_aoa`.
 
-![Routed layout of run m16](runs/m16_layout.png)
+![Final layout of run m16](runs/m16_final_layout.png)
 
-The picture shows run m16's routed database, the frozen block of the current
-RTL before its final stage (`make picture`), by unit: macros dark grey along
+The picture shows run m16's final database, the frozen block of the current
+RTL (`make picture`), by unit: macros dark grey along
 the south edge (the measurement buffer, purple channels) and the north edge
 (the dictionaries, teal), the lower solver west (Gram-Schmidt red, correlator
 green), the upper solver east (Gram-Schmidt orange, correlator yellow-green),
