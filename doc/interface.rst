@@ -310,8 +310,9 @@ several packets are ready, the ingress's go first, then the squint's, then the e
 record. No source takes the stream before it can offer its whole packet on
 consecutive cycles, and a source keeps the stream until its packet's last record,
 so with ``rpt_tready`` high every packet leaves on consecutive cycles. With
-``rpt_tready`` high, a power packet leaves within 23 cycles of its probe's
-last beat, and the end record within 9 cycles of the last pair packet.
+``rpt_tready`` high, a power packet's first record leaves within 23 cycles of its
+probe's last beat, and its last within 26, and the end record within 11 cycles of
+the last pair packet.
 Records of different occasions are told apart by their occasion number, never by
 their position.
 
@@ -555,6 +556,7 @@ The node answers these registers itself and is never busy for them.
      - CORE_WAS_RESET
      - Sticky. It is set in every ring cycle in which bit 0 is 1 or the ring is
        in reset, which wins over a clear in the same cycle, and cleared by writing 1.
+       It follows bit 0 by one ring cycle, so a read can show bit 0 without it.
    * - 2
      - Solve active
      - Synchronized copy of CORE_STATUS bit 0
@@ -746,10 +748,10 @@ such writes too. CORE_WAS_RESET tells the controller, and it is used as follows.
 
 1. Before a reload, WRITE NODE_STATUS with bit 1 set, to clear CORE_WAS_RESET.
 2. Reload CONTROL, THRESHOLD, the ratios and the dictionary, using table_load.
-3. WRITE READ_ADDR with the address of CONTROL, then READ NODE_STATUS until bit 3,
-   bit 0 or bit 1 is set. The read is executed after every write of the reload, and
-   a reset before that loses it. If bit 1 is set, a reset happened during the
-   reload, so reload again from step 1.
+3. WRITE READ_ADDR with the address of CONTROL, sent again on BUSY, then READ
+   NODE_STATUS until bit 3, bit 0 or bit 1 is set. The read is executed after every
+   write of the reload, and a reset before that loses it. If bit 0 or bit 1 is set,
+   a reset happened during the reload, so reload again from step 1.
 
 The bit must not be cleared after the reload, because that would hide a reset
 during it. A clear that arrives while the core is in reset has no effect, and after
