@@ -283,8 +283,18 @@ round 1's routed database. Its figures:
    area       23,783 um2 of cells, wire 1,017,615 um
    size       126,296 cells of the 270,000 planned
 
-The four rows were then removed from the pending list, and the sign-off was
-run again (see below).
+The four rows were then removed from the pending list (commit ``ae893d3``),
+and ``make signoff KIT_ECO_BESIDE=1`` at that commit started at 15:30 UTC in
+the same build folder. Its stamps kept the final database, and its
+``signoff run --record`` of the final database, beside the kit ECO, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS dursley_aoa: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+with the figures above unchanged (75 minutes, slowed by the kit ECO's
+detailed routing beside it and 15 GB of swap in use).
 
 What was not done
 =================

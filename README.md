@@ -32,39 +32,36 @@ their records are listed in [Runs](runs/index.rst).
 The current RTL (commit `aeb75ce` and later) sends each pair packet's eight
 records on consecutive cycles, so a pair packet no longer holds the report
 stream while the squint stage works; the bench's short_solves run fails on the
-RTL before it. Nothing of the current RTL is signed off yet.
+RTL before it.
 
 Closed:
 
+- The frozen block of the current RTL, run m16 (`make signoff` of `aeb75ce`
+  from an empty build folder, its final stage at `a2fa596`), gives
+  **SIGNOFF PASS** (`signoff run --record` in `make signoff` at `ae893d3`,
+  28 checks passed), and the project's own checks of its final database pass
+  (record: Run m16).
 - RTL and bench: `signoff run --only bench,coverage,mutants` on the current
   RTL passes (15 of 15 bench items, 99.4% of lines, 97.4% of branches,
   mutants 30 of 30 and 19 of 20, the survivor being the recorded equivalent
   mutant 99). CI runs the same checks.
-- Run m15's frozen database, built from the RTL before the report repair
-  (`make final` of `08eb965`), gives **SIGNOFF PASS** (`signoff run --record`
-  at `7e98bc3`, 28 checks passed).
 
-Open (rows in `signoff/pending`):
+Open:
 
-- Run m16 (`make signoff` of `aeb75ce` from an empty build folder, its final
-  stage again at `a2fa596`) routed the frozen block of the current RTL with 2
-  router violations. The final stage's first round changed 200 cells and
-  routed the whole block again to no violation, but then read setup -24.2 ps
-  at SS, hold -10.5 ps at FF and 45 pins over the slew limit, on nets that it
-  had not changed and that the new routing lengthened; its second round
-  repaired them and routes the whole block again. No final database of the
-  current RTL exists, so it is not signed off (record: Run m16; rows for
-  `routing`, `drc`, `slack` and `electrical`).
-- The kit-update ECO of the current RTL has not been built. The ECO database
-  last signed off is release 1.0's (run k6), which fails `routing` (1,004)
-  and `drc` (343) on markers of the held routing; run m15's kit ECO routed
-  its first round to no violation but was not signed off.
+- The kit-update ECO of the current RTL (run m16's final database) is being
+  built and is not signed off. The ECO database last signed off is release
+  1.0's (run k6), which fails `routing` (1,004) and `drc` (343) on markers of
+  the held routing (rows in `signoff/pending`); run m15's kit ECO routed its
+  first round to no violation but was not signed off.
+- The final stage's rounds route the whole block again. On run m16 the first
+  round (200 cells) lengthened nets that it had not changed and read setup
+  -24.2 ps and 45 slew misses, and a second round (169 cells) was needed;
+  the cause is not settled (record: Run m16).
 - A second draw of mutants (`--seed 2`) leaves 6 of 30 alive in the all
   draw and 1 of 20 in the control draw, none in the repaired code; three are
   judged equivalent by reasoning, not proven, and three have no test yet
   (record: Run m16).
-- Detailed routing peaks at 46.5 GB (run m16), above the 36 GB aimed at,
-  and `make signoff` has not yet run in one piece.
+- Detailed routing peaks at 46.5 GB (run m16), above the 36 GB aimed at.
 - Release 1.1 is not made. Release 1.0 (tag `v1.0`, commit `d7507e3`) is
   not signed off.
 
@@ -73,28 +70,28 @@ k6's for the ECO database.
 
 ## Targets and measured results
 
-Figures of the frozen database are run m15's (RTL before the report repair,
-`make final` of `08eb965`, `signoff run --record` at `7e98bc3`); those of the
-ECO database are run k6's (release 1.0, `make eco` of `4ec9b3c` with the
-timing rounds of `0cbee1d` on run m14's database, `make signoff-eco`). Bench
-figures are the current RTL's.
+Figures of the frozen database are run m16's (current RTL, `make signoff` of
+`aeb75ce`, final stage at `a2fa596`, `signoff run --record` at `ae893d3`);
+those of the ECO database are run k6's (release 1.0, RTL before the report
+repair, `make eco` of `4ec9b3c` with the timing rounds of `0cbee1d` on run
+m14's database, `make signoff-eco`). Bench figures are the current RTL's.
 
-| target | specification | frozen database (run m15) | ECO database on the updated kit (run k6) |
+| target | specification | frozen database (run m16) | ECO database on the updated kit (run k6) |
 |---|---|---|---|
-| core clock, setup | 1.0 ns, 3% uncertainty, 5% derates, at SS, TT and FF | +5.4 ps at worst; `slack` passes | +10.1 ps at worst; `slack` passes |
-| hold and removal | 8 ps uncertainty, every corner, both modes | +4.8 ps at worst | +7.4 ps at worst |
-| port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns; 30% of the period in `shift` | `sdc` and `slack` pass, with the ring ports timed at 3.6 ns in `shift` too (the SDC before `d378327`); port registers within 18.9 ps of their mean on `clk` and 12.9 ps on `ring_clk` at SS | the same SDC; within 15.5 ps on `clk` and 11.8 ps on `ring_clk` at SS |
-| clock slew | 60 ps at TT | 39.4 ps; `clocks` passes | 41.7 ps; `clocks` passes |
+| core clock, setup | 1.0 ns, 3% uncertainty, 5% derates, at SS, TT and FF | +5.3 ps at worst; `slack` passes | +10.1 ps at worst; `slack` passes |
+| hold and removal | 8 ps uncertainty, every corner, both modes | hold +3.3 ps, removal +15.9 ps at worst | +7.4 ps at worst |
+| port budgets | estimate stream 400 ps, reports 500 ps, ring 3.6 ns; 30% of the period in `shift` | `sdc` and `slack` pass; port registers' clock arrivals within 13.3 ps (sign-off's port skew) | the SDC before `d378327` (ring ports at 3.6 ns in `shift` too); within 15.5 ps on `clk` and 11.8 ps on `ring_clk` at SS |
+| clock slew | 60 ps at TT | 32.8 ps; `clocks` passes | 41.7 ps; `clocks` passes |
 | slew and capacitance | the Liberty limits (320 ps slew) | `electrical` passes | `electrical` passes |
 | outline | die 73,200 to 73,350 um2, 1.5:1 | 332.59 x 220.32 um (73,275 um2) | kept (`frozen` passes) |
 | routing and DRC | no class beyond a stock block's | `routing`, `drc` and `lvs` pass | `lvs` passes; `routing` 1,004 and `drc` 343 markers (open) |
-| static IR drop | 2.5% per rail | 1.107% on VSS, 0.961% on VDD at 105.8 mW | 1.108% on VSS, 0.961% on VDD at 106.1 mW |
-| SLVT share | at most 25% of instances | 6.3%, no SLVT sequential cell | 5.3% |
+| static IR drop | 2.5% per rail | 1.107% on VSS, 0.961% on VDD at 105.9 mW | 1.108% on VSS, 0.961% on VDD at 106.1 mW |
+| SLVT share | at most 25% of instances | 6.1% of logic and clock cells, no SLVT sequential cell | 5.3% |
 | kit update | no banned cell, at most 5% of cells changed, macros and grid kept | | no banned cell; 0.35% changed; macros and grid kept |
-| size | ceiling 270,000 cells | 135,650 cells after synthesis (current RTL: 134,745) | 23,615 um2 of cells |
-| occasion | at most 625,000 cycles | 387,183 cycles (bench workload, current RTL) | |
-| cycles beyond the sweeps | at most 57,856 | 37,658 (bench workload, current RTL) | |
-| pair interval | at most 6,308 cycles (bench check) | 6,045 cycles (bench workload, current RTL) | |
+| size | ceiling 270,000 cells | 126,296 cells counted by `size`; 23,783 um2 of cells | 23,615 um2 of cells |
+| occasion | at most 625,000 cycles | 387,183 cycles (bench workload) | |
+| cycles beyond the sweeps | at most 57,856 | 37,658 (bench workload) | |
+| pair interval | at most 6,308 cycles (bench check) | 6,045 cycles (bench workload) | |
 
 ## Building and testing
 
