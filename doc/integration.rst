@@ -10,25 +10,28 @@ edge. Its clock, reset and scan pins are on the south edge. The top routes over
 the block only on the M7 tracks that the block keeps free for it, and feeds the
 block's supplies through its M9 pins.
 
-The figures below come from run m15's final database, which is the frozen
-block of release 1.1 (record: Run m15: release 1.1, one make signoff from an
-empty build folder, sections Ninth start: the ECO's routing to no violation
-and Sign-off of the final database). The run began as ``make signoff`` of
-commit ``3ea9b18`` from an empty build folder. The stages up to detailed
-routing ran once, and the final stage was started again from the routed
-database after changes to its scripts only, the last time as ``make final``
-of commit ``08eb965``. The views were built from that database with ``make
-views`` and ``make views-compare`` in the project's checkout.
+The figures below come from run m16's final database, which is the frozen
+block of the current RTL (record: Run m16: the frozen block rebuilt after the
+report repair, sections Final stage, second start and Sign-off of the final
+database). The run began as ``make signoff`` of commit ``aeb75ce`` from an
+empty build folder. The stages up to detailed routing ran once, and the final
+stage was started again from the routed database after a change to its
+scripts only, in ``make signoff`` of commit ``a2fa596``, which wrote the final
+database. The views were built from that database with ``make views`` in
+``make signoff`` of commit ``ae893d3``, and compared with ``make
+views-compare`` in the project's checkout.
 
-Sign-off (signoff 1.6d, ``signoff run --record`` at commit ``7e98bc3``) gives
-SIGNOFF PASS, with 28 checks passed and ``frozen``, ``antenna``, ``rebuilt``,
-``levels``, ``faults`` and ``record`` not applicable. Timing passes at SS, TT
-and FF in both modes, with +5.4 ps of setup slack and +4.8 ps of hold slack at
-worst, and no pin is over its slew limit at any corner. The project's own
-checks of the final database (scan shift, four-state, final check and
-floorplan check) pass as well. ``signoff run --release`` has not been run on
-this database. The block will also be handed over from the ECO's database on
-the updated kit (section Late kit update and ECO).
+Sign-off (signoff 1.6d, ``signoff run --record`` in ``make signoff`` of
+commit ``ae893d3``) gives SIGNOFF PASS, with 28 checks passed and ``frozen``,
+``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
+applicable. Timing passes at SS, TT and FF in both modes, with +5.3 ps of
+setup slack (SS), +3.3 ps of hold slack (FF) and +15.9 ps of removal slack
+(``shift``, FF) at worst, and no pin is over its slew or capacitance limit at
+any corner. The project's own checks of the final database (scan shift,
+four-state, final check and floorplan check) passed in the same ``make
+signoff``. ``signoff run --release`` has not been run on this database. The
+block will also be handed over from the ECO's database on the updated kit
+(section Late kit update and ECO).
 
 
 Hand-off views
@@ -42,9 +45,9 @@ session the fast model takes the slow corner's clock-to-output (sign-off's
 closing notes, section asap7 at 20,000 cells and more). The models are written
 in the functional mode from the constraints without the inputs' driving cell,
 since the model writer would add that cell to every arc of the clock ports. The
-table lists the views of run m15's final database. ``make views`` took about
-10 minutes for them on 2 threads, beside the sign-off of the same database, and
-``make views-compare`` about 12 minutes more.
+table lists the views of run m16's final database. ``make views`` took about
+16 minutes for them on 2 threads, beside the sign-off of the same database and
+the kit ECO, and ``make views-compare`` about 14 minutes more.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +57,7 @@ table lists the views of run m15's final database. ``make views`` took about
      - Size
      - Contents
    * - ``dursley_aoa.gds``
-     - 218.0 MB
+     - 219.1 MB
      - The routed block, as streamed by the flow
    * - ``dursley_aoa.lef``
      - 0.2 MB
@@ -66,12 +69,12 @@ table lists the views of run m15's final database. ``make views`` took about
        and 153 hold arcs on the inputs, 150 clock-to-output arcs, and the
        latency of each clock from its pin
    * - ``dursley_aoa.v``
-     - 20.4 MB
-     - Netlist, 149,095 instances with the 18 macros, without the 220,187
+     - 20.5 MB
+     - Netlist, 150,139 instances with the 18 macros, without the 220,088
        physical-only fill, tap and decap cells
    * - ``dursley_aoa_slow.spef``, ``dursley_aoa_fast.spef``
-     - 254.0 MB each
-     - Parasitics of 149,329 nets, extracted with the platform's rules, which
+     - 256.0 MB each
+     - Parasitics of 150,322 nets, extracted with the platform's rules, which
        sign-off's extraction also reads. The rules hold one process corner,
        so both files are the same.
    * - ``dursley_aoa_func.sdc``, ``dursley_aoa_shift.sdc``
@@ -83,8 +86,8 @@ table lists the views of run m15's final database. ``make views`` took about
 Read in OpenSTA on their own, the netlist, the slow SPEF and the ``func``
 constraints of run m4's views gave run m4's sign-off figures at SS (setup WNS
 -307.75 ps, TNS -32.03 ns, worst hold -48.01 ps). That comparison was not
-repeated on the views of run m14 or run m15, whose models were checked only by
-``make views-compare``. The models list VDD and VSS as plain inputs without
+repeated on the views of runs m14, m15 or m16, whose models were checked only
+by ``make views-compare``. The models list VDD and VSS as plain inputs without
 arcs, and the netlist has no supply ports. The model writer sets the SDC's
 derates aside, so the models carry no on-chip variation (section Port timing).
 
@@ -107,20 +110,20 @@ Clocks
      - 1.000 ns, 10 ns
      - 3% of the period
      - 8 ps
-     - 289 to 500 ps
-     - 175 to 294 ps
+     - 264 to 527 ps
+     - 161 to 306 ps
    * - Ring
      - ``ring_clk``, north, M5
      - 8.000 ns, 10 ns
      - 3% of the period
      - 8 ps
-     - 156 to 205 ps
-     - 98 to 120 ps
+     - 155 to 196 ps
+     - 97 to 116 ps
 
 The two clocks are asynchronous. Every path between them inside the block ends
 at a two-flop synchronizer or at a FIFO entry that is read behind its
 synchronized pointer, so the top times no path between them through the block.
-The latencies are the clock-tree arcs of run m15's timing models (the least
+The latencies are the clock-tree arcs of run m16's timing models (the least
 of the minimum and the most of the maximum arcs over the rising and the
 falling edge), from the pin to the earliest and the latest sink of the block.
 The earliest sinks are SRAM clock pins, which run ahead of the registers by
@@ -137,10 +140,10 @@ Port timing
 The block's constraints give each interface a budget each way, counted from the
 mean clock arrival at the port registers (the Dursley-AOA specification, section
 Clocks, resets and modes). Every input is driven by ``BUFx4_ASAP7_75t_R`` and
-every output is loaded with 10 fF there. On run m15's final database the port
-registers lie within 18.9 ps of their mean arrival on ``clk`` (462 ps at SS)
-and within 12.9 ps of theirs on ``ring_clk`` (199 ps at SS), as sign-off's
-``clocks`` check reports.
+every output is loaded with 10 fF there. On run m16's final database the port
+registers lie within 13.3 ps of their mean arrival on ``clk`` (476 ps at SS)
+and within 8.4 ps of theirs on ``ring_clk`` (196 ps at SS), at every corner,
+as sign-off's ``clocks`` check reports.
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +175,12 @@ and within 12.9 ps of theirs on ``ring_clk`` (199 ps at SS), as sign-off's
 Every output comes from a flop. ``est_ready``, ``rpt_tvalid`` and
 ``ring_out_valid`` are also gated by their domain's reset port, without a register
 in shift mode. In shift mode every port has 30% of the 10 ns period. On run
-m15's final database every port meets its budget at SS, TT and FF (sign-off's
-``slack`` passes all 45 items in both modes), with the ring ports timed at
-3.6 ns in shift as well, since that run predates the shift budget of the ring
-ports.
+m16's final database every port meets its budget at SS, TT and FF (sign-off's
+``slack`` passes all 45 items in both modes).
 
 ``make views-compare`` times the block's own port paths at each corner, with the
 SPEF and the full constraints, and sets them against the models' arcs. The
-table gives the block's figure less the model's on run m15's views, in ps, over
+table gives the block's figure less the model's on run m16's views, in ps, over
 each group of ports. A positive setup or hold figure means that the block needs
 more than its model says. A negative figure on the earliest output change means
 that the output can change sooner than the model shows.
@@ -194,62 +195,62 @@ that the output can change sooner than the model shows.
      - FF
    * - ``est_*`` inputs
      - setup, hold
-     - -5.2 to +23.6, +53.5 to +68.5
-     - +6.7 to +20.4, +24.3 to +30.2
+     - -0.1 to +28.2, +50.8 to +62.4
+     - +8.2 to +22.4, +22.0 to +27.6
    * - ``rpt_tready``
      - setup, hold
-     - +4.5, +62.9
-     - +12.6, +26.3
+     - +16.7, +46.3
+     - +19.3, +21.1
    * - ``ring_in_*``, ``ring_node_id``
      - setup, hold
-     - -7.2 to +27.0, +18.9 to +40.3
-     - +0.9 to +16.6, +9.7 to +17.1
+     - -6.5 to +24.4, +17.1 to +40.6
+     - +1.5 to +15.7, +9.3 to +17.6
    * - ``scan_in[14:0]``
      - setup, hold
-     - -3.0 to +25.1, +36.6 to +63.4
-     - +6.9 to +15.1, +20.3 to +30.0
+     - +1.7 to +37.2, +33.9 to +60.4
+     - +8.4 to +18.8, +19.5 to +27.3
    * - ``scan_in[15]``
      - setup, hold
-     - +14.8, +32.3
-     - +12.7, +16.7
+     - +11.6, +31.0
+     - +10.5, +15.6
    * - ``est_ready``
      - latest, earliest output change
-     - +66.1, -177.9
-     - +28.9, -116.3
+     - +69.1, -205.6
+     - +31.5, -129.4
    * - ``rpt_*`` outputs
      - latest, earliest output change
-     - +40.6 to +52.9, -128.6 to -29.2
-     - +17.8 to +23.5, -80.8 to -23.0
+     - +39.5 to +62.3, -126.7 to -36.3
+     - +17.6 to +27.1, -80.5 to -26.5
    * - ``ring_out_*``
      - latest, earliest output change
-     - +19.0 to +39.1, -42.2 to -14.6
-     - +6.8 to +16.1, -27.2 to -12.6
+     - +19.4 to +45.8, -36.5 to -16.7
+     - +7.1 to +19.5, -24.0 to -13.7
    * - ``scan_out[14:0]``
      - latest, earliest output change
-     - +58.6 to +69.2, -60.5 to -42.0
-     - +27.2 to +32.7, -42.0 to -30.9
+     - +57.6 to +66.1, -63.3 to -46.3
+     - +25.9 to +33.3, -44.2 to -31.8
    * - ``scan_out[15]``
      - latest, earliest output change
-     - +45.0, -43.4
-     - +22.3, -31.4
+     - +44.0, -42.5
+     - +21.5, -30.1
 
 The same target times the block a second time without the constraints' derates
 and driving cells. Its input figures then equal the models' setup and hold arcs
 at both corners (every difference rounds to 0.0 ps), so the models hold the
 block's paths, and the input differences above are the 5% derates and the
 drivers of the data and clock pins, which the models leave out. The latest
-output changes then come 6.5 to 27.2 ps earlier than the models', so those arcs
+output changes then come 2.1 to 27.8 ps earlier than the models', so those arcs
 err on the safe side for setup. Two differences matter at the top.
 
-- Hold at the inputs. The block needs up to 68.5 ps (SS) and 30.2 ps (FF) more
+- Hold at the inputs. The block needs up to 62.4 ps (SS) and 27.6 ps (FF) more
   hold than its models state.
 - The earliest output change. A model keeps one delay table for each output
   edge, that of the latest path. ``est_ready``, ``rpt_tvalid`` and
   ``ring_out_valid`` are driven both from their own flop and from the reset
   synchronizer's gate, and the model takes the synchronizer's longer path, so
-  they can change up to 177.9 ps (``est_ready``, SS) and 116.3 ps (FF) sooner
-  than the model shows, ``rpt_tvalid`` up to 128.6 ps (SS) and 80.8 ps (FF).
-  The scan and ring outputs can change up to 60.5 ps (SS) and 42.0 ps (FF)
+  they can change up to 205.6 ps (``est_ready``, SS) and 129.4 ps (FF) sooner
+  than the model shows, ``rpt_tvalid`` up to 126.7 ps (SS) and 80.5 ps (FF).
+  The scan and ring outputs can change up to 63.3 ps (SS) and 44.2 ps (FF)
   sooner. For the other report outputs the comparison gives only the group's
   range above.
 
@@ -270,10 +271,10 @@ which also gives what a reset of one domain alone does). ``est_ready``,
 falls.
 
 Inside the block each reset is bounded by a ``set_max_delay`` of 1.0 ns from the
-port, with no hold check. In run m15 those paths take 141.2 ps (``rst_n``) and
-140.7 ps (``ring_rst_n``) at SS. The models turn the bound into a setup arc
-against the clock (-313.9 ps for ``rst_n`` against ``clk`` and -66.4 ps for
-``ring_rst_n`` against ``ring_clk`` at SS, -199.3 and -52.9 ps at FF), which
+port, with no hold check. In run m16 those paths take 217.7 ps (``rst_n``) and
+118.7 ps (``ring_rst_n``) at SS. The models turn the bound into a setup arc
+against the clock (-261.3 ps for ``rst_n`` against ``clk`` and -93.6 ps for
+``ring_rst_n`` against ``ring_clk`` at SS, -175.1 and -61.5 ps at FF), which
 does not describe an asynchronous input. The top should set a false path to
 these two pins and time its reset nets as its own asynchronous nets. In the
 ``shift`` mode ``test_mode`` bypasses the reset synchronizers, and the resets
@@ -288,9 +289,11 @@ pin order for the top lists every signal pin with its edge, its place along
 that edge, its layer and its centre in um. It is written from the database by
 ``make pin-order`` into ``constraints/dursley_aoa_pins.csv``, and ``make
 pin-order-check`` fails if the ECO's or the frozen database differs from it in
-any pin. Against run m15's final database, the frozen one, it found the 309
-pins as committed. West and east pins are counted from south to north, north
-and south pins from west to east.
+any pin. Against run m15's final database it found the 309 pins as committed.
+``make signoff`` runs it last, after the kit ECO, so it has not yet run on run
+m16's final database. Read from run m16's abstract, the 309 pins lie on the
+committed layers and centres. West and east pins are counted from south to
+north, north and south pins from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +346,7 @@ layers just above and below it. M7 is obstructed everywhere but a corridor
 0.096 um wide on each reserved track, the track's own wire and its spacing on
 either side, so a top wire of minimum width on a reserved track meets no
 obstruction. M8 holds the block's own straps as obstructions, and M9 its supply
-pins. In run m15's abstract this gives one obstruction rectangle each on M1 and
+pins. In run m16's abstract this gives one obstruction rectangle each on M1 and
 M2, 1,732 on M7 between the corridors and 40 on M8.
 
 The block must be placed unrotated at an x that is a multiple of 0.192 um and
@@ -372,9 +375,9 @@ supplies on the M9 pins from above and has no other way into the grid.
 The chip's limit is 2.5% static drop per rail, and the drops of the levels add,
 so the limit is shared out between the top and the block. We take half, 1.25%
 (8.75 mV of 0.70 V), as the block's share, and leave the other half to the top
-from its supply down to our M9 pins. On run m15's final database the block's
+from its supply down to our M9 pins. On run m16's final database the block's
 own drop, with the M9 pins held ideal, is 1.107% (7.75 mV) on VSS and 0.961%
-(6.73 mV) on VDD, at 105.8 mW from the workload's activity at TT (sign-off's
+(6.73 mV) on VDD, at 105.9 mW from the workload's activity at TT (sign-off's
 ``ir`` and ``power``). Run k6's ECO database, made from run m14's frozen one,
 gave 1.108% on VSS and 0.961% on VDD at 106.1 mW. The block's sign-off still
 holds its grid to the whole 2.5%, so the share is kept by this figure, not by
@@ -399,15 +402,16 @@ from the block's netlist, SPEF and shift constraints. Chain i runs from
      - Flops each
    * - 0 to 14
      - ``clk``
-     - 1,583 or 1,584
+     - 1,589 or 1,590
    * - 15
      - ``ring_clk``
      - 666
 
 The kit's scan flops have only an inverted output, so each flop inverts the
 data passed through it, and a chain of odd length delivers the complement of
-what was shifted in. The scan shift check of run m15's final database shifted
-all 16 chains, 24,415 flops, through 3,200 shift cycles with no mismatch.
+what was shifted in. The table gives run m16's chains. The scan shift check
+of run m16's final database shifted all 16 chains, 24,511 flops, through 3,212
+shift cycles with no mismatch.
 
 
 Estimates
@@ -418,7 +422,7 @@ the macros by 10% at every corner and applies their 50 ps setup and hold at
 every corner, and each figure that rests on them is an estimate:
 
 - the block's internal slack on every path into or out of a macro,
-- the power, of which the macros take 86.9 mW of run m15's 105.8 mW, and
+- the power, of which the macros take 86.9 mW of run m16's 105.9 mW, and
   with it the IR drop in section Power,
 - the latency of the clocks where a macro clock pin is the earliest or latest
   sink.
@@ -446,9 +450,12 @@ the same drive, repairs with a 10 ps setup margin, and follows with timing
 rounds on the updated parasitics (two here, of 45 and 7 cells). Its sign-off on
 the updated kit passes timing, the electrical limits and the clock checks,
 and misses the ``rtl``, ``routing`` and ``drc`` items that run m14 also
-missed, so it is not signed off. Run m15's frozen database holds no SLVT
-sequential cell among its 24,792 flip-flops, latches and clock gates, and the
-kit bars none of the cells that it uses.
+missed, so it is not signed off. Run m16's frozen database holds no SLVT
+sequential cell among its 24,892 flip-flops, latches and clock gates (its
+final check), and the kit ECO of run m16 found no instance of the kit's 93
+banned cells in it. That ECO has not yet written its database, so the ECO
+figures in this section are still run k6's, on the frozen database of run
+m14, whose RTL predates the report repair.
 
 .. list-table::
    :header-rows: 1
@@ -486,9 +493,9 @@ kit bars none of the cells that it uses.
      - fails ``rtl``, ``routing`` (273), ``drc`` (73)
      - fails ``rtl``, ``routing`` (1,004), ``drc`` (343)
 
-The ECO's timing models (``make views-eco`` and ``views-compare``) compare
-with the block's paths as the frozen ones do, a few ps apart: the inputs
-need up to 70.0 ps (SS) and 30.7 ps (FF) more hold than the models state,
-and ``est_ready`` can change up to 173.4 ps (SS) and 121.9 ps (FF) sooner
-than its model shows. Section Port timing applies to both sets of views
+Run k6's timing models (``make views-eco`` and ``views-compare``) compare
+with that block's paths as run m14's frozen ones did, a few ps apart: the
+inputs need up to 70.0 ps (SS) and 30.7 ps (FF) more hold than the models
+state, and ``est_ready`` can change up to 173.4 ps (SS) and 121.9 ps (FF)
+sooner than its model shows. Section Port timing applies to run k6's views
 with these figures.

@@ -65,7 +65,7 @@ Open:
 - Release 1.1 is not made. Release 1.0 (tag `v1.0`, commit `d7507e3`) is
   not signed off.
 
-The integration notes give run m15's figures for the frozen block and run
+The integration notes give run m16's figures for the frozen block and run
 k6's for the ECO database.
 
 ## Targets and measured results
