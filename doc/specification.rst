@@ -1221,11 +1221,25 @@ one packet of eight records ahead of a power packet, the report unit's idle
 cycle and the ``est_ready`` register. short_solves stops every problem at its
 first check (path limit 1, THRESHOLD all ones), so the squint stage sends pair
 packets as fast as it can while a second occasion arrives back to back.
+In special, UE 0 is zero but for subband 16, which holds three stored atoms, so
+the lower band of pair 0 stops at its first pick while the upper band finds three
+paths and stops at its fourth sweep. midsolve ends with 64 READ_ADDR writes in
+consecutive ring slots. The node takes an answer at most every other ring cycle,
+so the answer FIFO fills while its pointers go round, and the run fails unless
+some writes get BUSY, only the newest acknowledged read is shown, and a later
+core read is answered.
 
-The last mutation run, on the pipelined RTL with the exact pair check, caught 30
-of 30 mutants in the all draw and 19 of 20 in the control draw. Line coverage was
-99.4% and branch coverage 97.2%. One mutant survived, and one that survived an
-earlier run is now caught.
+The last mutation run of the default draw caught 30 of 30 mutants in the all
+draw and 19 of 20 in the control draw, with 99.4% line coverage and 97.7% branch
+coverage. A second draw (``--seed 2``) caught 26 of 30 and 19 of 20. Four of its
+survivors change no port in zero-delay simulation as far as the RTL was read,
+which is not a proof: an invalid path's metric cleared to another value, the
+squint select gate clocked on the falling edge, the lanes' clock enable one tick
+early (the accumulator restarts on the first real product), and the correlator's
+busy term, which the solver never meets. The fifth makes one slot of the answer
+FIFO take every write, which changes READ_DATA only before the newest answer has
+arrived, where the interface leaves it undefined. The default draw's survivor and
+a mutant that the workload run catches are these.
 
 .. list-table::
    :header-rows: 1

@@ -13,8 +13,10 @@
 #   occasion 0 with the first.
 #   special loads its own tables: the patterns of atom pairs (1, 64), (41, 101), (86, 20) and
 #   (126, 70) swapped, atom 105 flat (I 4, Q 0 on every probe), and the ratios of subbands 15 and
-#   31 at 0xFFFF and 0xC000. UE 0 is zero, UE 1 one stored atom at full scale per subband,
-#   UE 2 sums of stored atoms at the edges, on swapped neighbours and with the flat atom.
+#   31 at 0xFFFF and 0xC000. UE 0 is zero but for subband 16, which holds three stored atoms,
+#   so that the upper band of pair 0 runs on after the lower band has stopped at its first pick.
+#   UE 1 one stored atom at full scale per subband, UE 2 sums of stored atoms at the edges, on
+#   swapped neighbours and with the flat atom.
 #   rep4 sets log2r to 3, which acts as 2 (R = 4).
 #   backpressure holds three occasions, so that a third waits while both halves are full.
 #   Expected records carry occasion numbers counted from 0 at the first est_first of est.hex.
@@ -314,7 +316,10 @@ def special_case(rng, tables):
         else:
             pair = {0: (0, 1), 2: (85, 86), 3: (127, 126)}[s % 4]
             edge_sets.append([(pair[0], high), (pair[1], low)])
-    ues = [atom_ue(rng, tables[0], [[]] * model.SUBBANDS),
+    # Phases of UE 0 from a generator of their own, so the later draws stay as they were
+    late_sets = [[] for _ in range(model.SUBBANDS)]
+    late_sets[16] = [(30, 1.0), (90, 0.6), (60, 0.35)]
+    ues = [atom_ue(np.random.default_rng(16), tables[0], late_sets),
            atom_ue(rng, tables[0], single_sets, FULL_SCALE, each_subband=True),
            atom_ue(rng, tables[0], edge_sets),
            random_ue(rng, 1, CARRIER_HZ)[0]]

@@ -63,8 +63,39 @@ solver never meets) change no port in zero-delay simulation; 8 changes only
 READ_DATA before the newest answer, which the interface leaves undefined; 12
 needs a pair 0 whose bands finish at different times, which no case has;
 for 19 (the response FIFO's full flag) a 32-read burst did not kill it, and
-whether that FIFO ever fills was not checked; 21 is probably equivalent. No
-test was added for them.
+whether that FIFO ever fills was not checked; 21 is probably equivalent.
+
+Two of them then got tests. Mutant 12 starts the measurement buffer's record of
+finished solver bands (``done_seen``) at 2'b10 in place of 0 when a solve
+begins, so pair 0 is taken once its lower band is done. The special case's UE 0 now holds three stored atoms in subband 16
+(written by the case generator, with UE 0's phases from a generator of their
+own, so every other case came out byte-identical), and the reference model
+stops pair 0's lower band at its first pick and its upper band at its fourth
+sweep with three paths. On a copy of the RTL with the mutant made by hand,
+special fails on pair 1's records. Mutant 19 turns the answer FIFO's full
+flag into a compare against a constant, so that it is missed while the
+synchronized read pointer lies in half of its range; after the first miss the
+FIFO holds 9 entries and full is never seen again. The node takes an answer
+at most every other ring cycle, so READ_ADDR writes in every ring slot fill
+the FIFO. midsolve now ends with 64 such writes and fails unless some get
+BUSY (18 of 64 on the RTL), only the newest acknowledged read is shown and a
+later core read is answered; the mutant copy got 3 BUSY answers, lost the
+newest read's answer and left the next core read unanswered.
+
+``signoff run --only design,bench,coverage,mutants`` with the new tests, in a
+separate checkout of the same commit with the changes applied:
+
+.. code-block:: text
+
+   draw        all        control   bench      lines    branches
+   default     30 of 30   19 of 20  15 of 15   99.44%   97.70%
+   --seed 2    26 of 30   19 of 20  15 of 15   99.44%   97.70%
+
+The second draw's survivors are 7, 8, 13, 21 (all) and 104 (control), read
+as above and not proven. The bench took 31.0 s in the default run and 42.7 s
+in the second-draw run on the loaded machine (the runs before the change took
+46.2 and 75.2 s under the same load); run back to back on one core, the old
+and new bench took 32.8 and 32.4 s.
 
 Stages to detailed routing
 ==========================

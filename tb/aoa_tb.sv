@@ -752,22 +752,27 @@ module aoa_tb;
   // Core reads issued in consecutive ring slots, so that answers to the first ones come back
   // while later READ_ADDR writes still arrive. Only the newest read may set NODE_STATUS bits
   // 3 and 4, and READ_DATA then holds its answer (0 after a read error).
-  task automatic read_burst(input logic [23:0] address [8], input logic [31:0] value [8]);
+  task automatic read_burst(input logic [23:0] address [$], input logic [31:0] value [$], output int busy);
     ring_packet_t answer;
     logic [31:0]  status;
     logic [31:0]  data;
     logic [31:0]  settled;
-    int           tags [8];
+    int           tags [$];
+    int           tag;
     int           newest;
     int           count;
     bit           mapped;
-    foreach (address[index]) u_ring.submit(u_ring.make(CMD_WRITE, ADDR_READ_ADDR, {8'h0, address[index]}), 0, tags[index]);
+    foreach (address[index]) begin
+      u_ring.submit(u_ring.make(CMD_WRITE, ADDR_READ_ADDR, {8'h0, address[index]}), 0, tag);
+      tags.push_back(tag);
+    end
     newest = -1;
+    busy = 0;
     foreach (tags[index]) begin
       u_ring.collect(tags[index], answer);
       if (answer.command == CMD_WRITE_ACK) newest = index;
-      else if (answer.command != CMD_BUSY)
-        fail($sformatf("READ_ADDR write %0d of a burst answered %0d", index, answer.command));
+      else if (answer.command == CMD_BUSY) busy++;
+      else fail($sformatf("READ_ADDR write %0d of a burst answered %0d", index, answer.command));
     end
     if (newest < 0) begin
       fail("every READ_ADDR write of a burst answered BUSY");
@@ -809,6 +814,9 @@ module aoa_tb;
     bit           split;
     int           capacity;
     int           second_first;
+    int           busy;
+    logic [23:0]  addresses [$];
+    logic [31:0]  values [$];
     ring_packet_t answer;
     reset_both();
     load_case("midsolve", 0, 0);
@@ -940,10 +948,24 @@ module aoa_tb;
     read_burst('{ADDR_CONTROL, ADDR_THRESHOLD, ADDR_CONTROL, ADDR_THRESHOLD, ADDR_CONTROL, ADDR_THRESHOLD,
                  ADDR_CONTROL, 24'h300000},
                '{case_config[11], case_config[12], case_config[11], case_config[12], case_config[11], case_config[12],
-                 case_config[11], 32'h0});
+                 case_config[11], 32'h0}, busy);
     read_burst('{24'h300000, 24'h010003, 24'h300000, 24'h010003, 24'h300000, 24'h010003, 24'h300000,
                  ADDR_THRESHOLD},
-               '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, case_config[12]});
+               '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, case_config[12]}, busy);
+
+    // Reads in 64 consecutive slots. The node takes an answer every other ring cycle at most, so
+    // the answer FIFO fills and stays full while its pointers go round, and the request FIFO
+    // fills behind it.
+    addresses.delete();
+    values.delete();
+    for (int index = 0; index < 64; index++) begin
+      addresses.push_back(index % 2 ? ADDR_THRESHOLD : ADDR_CONTROL);
+      values.push_back(index % 2 ? case_config[12] : case_config[11]);
+    end
+    read_burst(addresses, values, busy);
+    $display("note: %0d of 64 READ_ADDR writes in consecutive slots answered BUSY", busy);
+    if (busy == 0) fail("no READ_ADDR write of 64 in consecutive slots answered BUSY, so the answer FIFO never filled");
+    u_ring.core_read_expect(ADDR_CONTROL, case_config[11]);
     check_idle();
   endtask
 

@@ -42,9 +42,10 @@ Closed:
   28 checks passed), and the project's own checks of its final database pass
   (record: Run m16).
 - RTL and bench: `signoff run --only bench,coverage,mutants` on the current
-  RTL passes (15 of 15 bench items, 99.4% of lines, 97.4% of branches,
+  RTL passes (15 of 15 bench items, 99.4% of lines, 97.7% of branches,
   mutants 30 of 30 and 19 of 20, the survivor being the recorded equivalent
-  mutant 99). CI runs the same checks.
+  mutant 99). A second draw (`--seed 2`) catches 26 of 30 and 19 of 20.
+  CI runs the default draw.
 
 Open:
 
@@ -57,10 +58,9 @@ Open:
   round (200 cells) lengthened nets that it had not changed and read setup
   -24.2 ps and 45 slew misses, and a second round (169 cells) was needed;
   the cause is not settled (record: Run m16).
-- A second draw of mutants (`--seed 2`) leaves 6 of 30 alive in the all
-  draw and 1 of 20 in the control draw, none in the repaired code; three are
-  judged equivalent by reasoning, not proven, and three have no test yet
-  (record: Run m16).
+- The second draw's five survivors (4 of 30, 1 of 20) are judged, by reading
+  the RTL and not by proof, to change no port or only READ_DATA before the
+  newest answer, which the interface leaves undefined (record: Run m16).
 - Detailed routing peaks at 46.5 GB (run m16), above the 36 GB aimed at.
 - Release 1.1 is not made. Release 1.0 (tag `v1.0`, commit `d7507e3`) is
   not signed off.
