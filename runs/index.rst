@@ -535,7 +535,7 @@ this folder.
      - Run m15: release 1.1, one make signoff from an empty build folder
    * - m16
      - ``aeb75ce``: the squint stage's back-to-back pair records, the shift-mode ring budget and the ECO rounds' 25% slew margin; ``make signoff`` from an empty build folder
-     - detailed routing stopped at iteration 6 with 2 violations (1 h 58 min); routed setup -0.1 ps, hold -1.6 ps, no electrical miss; the final stage (again at ``a2fa596``, without pin swaps): round 1 changed 200 cells and routed the whole block again to no violation, then read setup -24.2 ps, hold -10.5 ps (FF) and 45 slew misses; round 2 changed 169 cells and routed the whole block again to no violation with every check met; round 3 changed nothing; final database signed off (``make signoff-frozen`` at ``49e3609``, see the record)
+     - detailed routing stopped at iteration 6 with 2 violations (1 h 58 min); routed setup -0.1 ps, hold -1.6 ps, no electrical miss; the final stage (again at ``a2fa596``, without pin swaps): round 1 changed 200 cells and routed the whole block again to no violation, then read setup -24.2 ps, hold -10.5 ps (FF) and 45 slew misses; round 2 changed 169 cells and routed the whole block again to no violation with every check met; round 3 changed nothing; final database signed off (``make signoff`` at ``ae893d3``); kit ECO: round 1 (222 cells) routed to no violation, 38 slew misses and hold -2.2 ps (FF) on the kit's parasitics, round 2 (140 cells) not finished
      - -15.9 after the tree stage; -20.9 at global route (20 ps margin); -0.1 routed; -24.2 after the final stage's round 1; +5.3 final (sign-off)
      - -0.095 after the final stage's round 1 (6 endpoints); 0 final
      - -1.6 routed (FF); -10.5 after round 1 (FF); +3.3 final (sign-off, FF)

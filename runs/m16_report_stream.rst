@@ -327,10 +327,63 @@ the same build folder. Its stamps kept the final database, and its
 with the figures above unchanged (75 minutes, slowed by the kit ECO's
 detailed routing beside it and 15 GB of swap in use).
 
+Kit-update ECO
+==============
+
+The kit ECO started in the same ``make signoff`` at 15:30 UTC (commit
+``ae893d3``, ``KIT_ECO_BESIDE=1``, 12 threads), beside the frozen sign-off
+and views. On the kit's parasitics the final database read setup -0.1 ps at
+SS (one endpoint), hold +1.1 ps at FF and two pins over the slew limit (324
+ps), and it holds none of the kit's 93 banned cells, so no cell was swapped.
+Round 1 repaired with its margins (198 cells added, 24 resized, 6 moved; 222
+of 150,121, 0.15%; estimated setup -1.2 ps at SS on two endpoints, hold +5.1
+ps, no electrical miss) and routed the whole block again in 177 minutes, to
+no violation at iteration 7, at a peak of 44.1 GB:
+
+.. code-block:: text
+
+   iteration    0       1      2      3    4   5  6  7
+   violations   42,998  5,797  3,605  112  10  1  1  0
+   minutes      53      47     31     17   7   3  2  6
+
+Round 2 read round 1's routed database on the kit's parasitics:
+
+.. code-block:: text
+
+   func SS:   setup +0.3 ps     hold +6.0 ps
+   func FF:   setup +215.1 ps   hold -2.2 ps (3 endpoints)
+   shift:     removal +45.9 ps at SS, +15.3 ps at FF
+   electrical: 38 pins over the 320 ps slew limit, the worst 409.8 ps (_161966_/C)
+
+Fifteen of them are loads of one net, ``net14745``, which the flow's
+repeater ``wire14757`` (BUFx16f) drives to 15 cells about 45 um west and 20 um south
+of it; the net and its repeaters are as in the routed database.
+Its extracted wire grew in round 1's routing from 19.1 fF and 3.08 kOhm (the
+final database on the kit's rules) to 28.2 fF and 6.55 kOhm, with 116
+resistor segments in place of 63, and its loads went to 384 to 392 ps. The
+round's electrical repair (97 buffers, 19 resized) left exactly those 15
+pins over the limit, presumably because the repair estimates the net
+from its Steiner tree (which was not checked), and went on to setup and hold (140 cells changed in all, 313 nets;
+estimated setup -1.1 ps at SS, hold +5.2 ps), then routed the whole block
+again. As on the final stage's round 1, a whole-block route lengthens nets
+that the round did not change.
+
+Two probes then ran global routing alone on round 2's block with every
+signal wire removed, one in a session without Liberty and constraints as
+the ECO's routing session runs, one with both: the first found no clock net,
+the second 4,515, but the two came within 0.1% in total wire (1,283,231 and
+1,282,383 um), both gave ``net14745`` 115.1 um, and on global-routing
+parasitics its loads read 107 to 122 ps in both. Timing in the routing
+session does not explain the longer wires; the detailed routing does.
+
+Round 2's detailed routing started at about 19:10 UTC and had not ended
+when the session's work was landed, so no database of the kit ECO of the
+current RTL has been written and none is signed off.
+
 What was not done
 =================
 
-The kit-update ECO on the final database and the
+The kit-update ECO's rounds 2 and later and the
 ECO's sign-off were not reached. The layout picture ``m16_layout.png``
 shows the routed database before the final stage, and
 ``m16_final_layout.png`` the final database; both match run m15's

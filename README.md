@@ -49,15 +49,20 @@ Closed:
 
 Open:
 
-- The kit-update ECO of the current RTL (run m16's final database) is being
-  built and is not signed off. The ECO database last signed off is release
-  1.0's (run k6), which fails `routing` (1,004) and `drc` (343) on markers of
-  the held routing (rows in `signoff/pending`); run m15's kit ECO routed its
-  first round to no violation but was not signed off.
-- The final stage's rounds route the whole block again. On run m16 the first
-  round (200 cells) lengthened nets that it had not changed and read setup
-  -24.2 ps and 45 slew misses, and a second round (169 cells) was needed;
-  the cause is not settled (record: Run m16).
+- The kit-update ECO of the current RTL is not finished and not signed off.
+  On run m16's final database its first round (222 cells, 0.15%, no banned
+  cell to swap) routed the whole block to no violation, but read 38 slew
+  misses and hold -2.2 ps at FF on the kit's parasitics; its second round
+  (140 cells) was routing the whole block again when this state was landed
+  (record: Run m16, section Kit-update ECO). The ECO database last signed off
+  is release 1.0's (run k6), which fails `routing` (1,004) and `drc` (343) on
+  markers of the held routing (rows in `signoff/pending`).
+- The ECO rounds route the whole block again, and each such routing
+  lengthens some nets that the round did not change: the final stage's
+  first round read 45 slew misses and setup -24.2 ps, the kit ECO's first
+  38 slew misses, 15 of them on one unchanged net whose extracted resistance
+  doubled. Timing in the global routing session was probed and does not
+  explain it (record: Run m16).
 - The second draw's five survivors (4 of 30, 1 of 20) are judged, by reading
   the RTL and not by proof, to change no port or only READ_DATA before the
   newest answer, which the interface leaves undefined (record: Run m16).
