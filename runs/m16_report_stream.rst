@@ -374,7 +374,9 @@ the ECO's routing session runs, one with both: the first found no clock net,
 the second 4,515, but the two came within 0.1% in total wire (1,283,231 and
 1,282,383 um), both gave ``net14745`` 115.1 um, and on global-routing
 parasitics its loads read 107 to 122 ps in both. Timing in the routing
-session does not explain the longer wires; the detailed routing does.
+session does not explain the longer wires. The probes ran on round 2's block,
+not round 1's, and the net's detailed route was not compared segment by
+segment, so the detailed routing is the likely cause, not a shown one.
 
 Round 2's detailed routing started at about 19:10 UTC and had not ended
 when the session's work was landed, so no database of the kit ECO of the
