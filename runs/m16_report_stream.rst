@@ -375,8 +375,17 @@ the second 4,515, but the two came within 0.1% in total wire (1,283,231 and
 1,282,383 um), both gave ``net14745`` 115.1 um, and on global-routing
 parasitics its loads read 107 to 122 ps in both. Timing in the routing
 session does not explain the longer wires. The probes ran on round 2's block,
-not round 1's, and the net's detailed route was not compared segment by
-segment, so the detailed routing is the likely cause, not a shown one.
+not round 1's.
+
+Read from the databases' wires, ``net14745`` (made by the flow's repair at
+global routing) took 100.4 um with 69 vias in the final database, 69 um of
+it on M5 and M6, and 149.0 um with 128 vias after round 1, 127 um of it on
+M2 and M3. The block as a whole kept its share of each layer (M5 and M6
+together: 164,833 um in the flow's routed database, 173,815 um in the final
+database, 175,557 um after the kit ECO's round 1), so a new routing moves
+single nets between layers rather than all of them down, and a net that met
+the slew limit on upper layers can miss it on M2 and M3. Whether global or
+detailed routing moved this net was not read.
 
 Round 2's detailed routing started at about 19:10 UTC and had not ended
 when the session's work was landed, so no database of the kit ECO of the
