@@ -387,8 +387,9 @@ single nets between layers rather than all of them down, and a net that met
 the slew limit on upper layers can miss it on M2 and M3. Whether global or
 detailed routing moved this net was not read.
 
-Round 2's detailed routing started at about 19:10 UTC and had not ended
-when the session's work was landed, so no database of the kit ECO of the
+Round 2's detailed routing started at about 19:10 UTC (iteration 0:
+43,400 violations) and was in its second iteration at 20:10 UTC, when the
+session's work was landed and the run was left to end with the session, so no database of the kit ECO of the
 current RTL has been written and none is signed off.
 
 What was not done
