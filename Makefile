@@ -51,7 +51,10 @@ ROUTE_HASH     := $(call content_hash,$(CTS_HASH),$(ROUTE_INPUTS))
 # run on another count is a new run rather than a resumed one.
 ROUTE_THREADS  ?= 14
 DRT_HASH       := $(call content_hash,$(ROUTE_HASH) ROUTE_THREADS=$(ROUTE_THREADS),/dev/null)
-ECO_HASH       := $(call content_hash,$(DRT_HASH),$(ECO_INPUTS))
+# ECO_ROUTE is the rounds' routing mode (flow/eco_round.tcl): reroute routes
+# the whole block again, whole routes the changed nets beside the kept wires.
+ECO_ROUTE      ?= reroute
+ECO_HASH       := $(call content_hash,$(DRT_HASH) ECO_ROUTE=$(ECO_ROUTE),$(ECO_INPUTS))
 
 SYNTH_STAMP     := $(STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -176,7 +179,7 @@ $(ECO_STAMP): | $(FINAL_STAMP)
 	    echo "ECO: round $$round kept from an earlier run of the same inputs"; \
 	  else \
 	    $(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_$$round \
-	      SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) AOA_ODB=$$start AOA_OUT=$(RESULTS)/6_eco_timing_$$round.odb || exit 1; \
+	      SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) AOA_ECO_ROUTE=$(ECO_ROUTE) AOA_ODB=$$start AOA_OUT=$(RESULTS)/6_eco_timing_$$round.odb || exit 1; \
 	    touch $(RESULTS)/6_eco_timing_$$round.$(ECO_HASH); \
 	  fi; \
 	  start=$(RESULTS)/6_eco_timing_$$round.odb; \

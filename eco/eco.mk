@@ -45,6 +45,9 @@ $(ECO_START) $(ECO_SYNTH): | $(ECO_START_TARGET)
 # keeps its database, so the ECO resumes after a session's end.
 KIT_ECO_ROUNDS     ?= 3
 KIT_ECO_FROM_ROUND ?= 1
+# Routing mode of every round (flow/eco_round.tcl): reroute routes the whole
+# block again, whole routes the changed nets beside the kept wires.
+KIT_ECO_ROUTE      ?= reroute
 KIT_ECO_LOGS       := $(ECO_WORK)/logs/asap7/dursley_aoa/kit
 
 # The kit's files are known once the kit update has run, so they count as
@@ -53,13 +56,13 @@ $(ECO_OUT)/final.odb: $(ECO_START) $(wildcard $(KIT)/dont_use.txt $(KIT)/setRC.t
   eco/eco.mk eco/kit_eco.tcl flow/eco_timing.tcl flow/eco_names.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl \
   | $(KIT_TARGET)
 	mkdir -p $(ECO_OUT)
-	key=$$(cat $(ECO_START) $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx/* eco/eco.mk eco/kit_eco.tcl \
-	  flow/eco_timing.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl | sha1sum | cut -c1-16); \
+	key=$$( (echo KIT_ECO_ROUTE=$(KIT_ECO_ROUTE); cat $(ECO_START) $(KIT)/dont_use.txt $(KIT)/setRC.tcl $(KIT)/rcx/* eco/eco.mk eco/kit_eco.tcl \
+	  flow/eco_timing.tcl flow/timing_modes.tcl flow/eco_round.tcl flow/eco_route.tcl) | sha1sum | cut -c1-16); \
 	if [ $(KIT_ECO_FROM_ROUND) -le 1 ] && [ -f $(ECO_OUT)/round_1.$$key ]; then \
 	  echo "Kit ECO: round 1 kept from an earlier run of the same inputs"; \
 	elif [ $(KIT_ECO_FROM_ROUND) -le 1 ]; then \
 	  $(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=eco/kit_eco.tcl RUN_LOG_NAME_STEM=kit_eco SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
-	    AOA_ODB=$(ECO_START) AOA_KIT=$(KIT) AOA_OUT=$(ECO_OUT)/round_1.odb AOA_ECO_STOP=$(ECO_STOP) \
+	    AOA_ODB=$(ECO_START) AOA_KIT=$(KIT) AOA_OUT=$(ECO_OUT)/round_1.odb AOA_ECO_STOP=$(ECO_STOP) AOA_ECO_ROUTE=$(KIT_ECO_ROUTE) \
 	    AOA_ECO_REFERENCE=$(abspath $(ECO_START)) || exit 1; \
 	  touch $(ECO_OUT)/round_1.$$key; \
 	fi; \
@@ -74,7 +77,7 @@ $(ECO_OUT)/final.odb: $(ECO_START) $(wildcard $(KIT)/dont_use.txt $(KIT)/setRC.t
 	  else \
 	    $(WITH_JEMALLOC) $(ECO_ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=kit_eco_round_$$round \
 	      SET_RC_TCL=$(abspath $(KIT)/setRC.tcl) RCX_RULES=$(abspath $(KIT)/rcx/rcx_patterns.rules) \
-	      DONT_USE_CELLS='$(KIT_DONT_USE)' SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+	      DONT_USE_CELLS='$(KIT_DONT_USE)' SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) AOA_ECO_ROUTE=$(KIT_ECO_ROUTE) \
 	      AOA_ODB=$$start AOA_OUT=$(ECO_OUT)/round_$$round.odb AOA_ECO_REFERENCE=$(abspath $(ECO_START)) || exit 1; \
 	    touch $(ECO_OUT)/round_$$round.$$key; \
 	  fi; \

@@ -362,13 +362,14 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
   # The whole block is routed again by default (route_block, mode reroute).
   # AOA_ECO_ROUTE = held routes the changed nets and those
   # beside changed cells with every other wire held, and AOA_ECO_ROUTE =
-  # whole routes the changed nets in detail with every other wire kept.
+  # whole routes the changed nets and those beside changed cells in detail
+  # with every other wire kept, in a session of its own (route_kept).
   set mode [expr {[env_var_exists_and_non_empty AOA_ECO_ROUTE] ? $::env(AOA_ECO_ROUTE) : "reroute"}]
   if {$mode ni {reroute held whole}} {
     utl::error FLW 1097 "ECO: unknown routing mode $mode"
   }
   set held [expr {$mode eq "held"}]
-  if {$held} {
+  if {$held || $mode eq "whole"} {
     set cells {}
     foreach kind {added resized moved} {
       foreach name [dict get $changes $kind] {
@@ -382,6 +383,10 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
 
   if {$mode eq "reroute" && !$stop_after_global_route} {
     route_block $out
+    return
+  }
+  if {$mode eq "whole" && !$stop_after_global_route} {
+    route_kept $out
     return
   }
 
@@ -476,15 +481,40 @@ proc aoa_eco::route_block {out} {
     }
   }
   utl::info FLW 1094 "ECO: $removed signal wires removed, the block is routed again"
+  route_session $out "the whole block"
+}
+
+# The nets without a wire routed, globally and in detail, with every other
+# wire kept as it is (mode whole), in a session of its own as in route_block.
+# Global routing skips every net that has a wire.
+proc aoa_eco::route_kept {out} {
+  set block [ord::get_db_block]
+  set open 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr open
+    } else {
+      incr kept
+    }
+  }
+  utl::info FLW 1112 "ECO: $open nets to route, $kept signal wires kept"
+  route_session $out "$open nets"
+}
+
+proc aoa_eco::route_session {out what} {
   set prefix $::env(OBJECTS_DIR)/eco_reroute
   write_db $prefix.odb
   set start [clock seconds]
   if {[catch {exec env AOA_ODB=$prefix.odb AOA_OUT=$out $::env(OPENROAD_EXE) -no_init -no_splash -exit \
         flow/eco_route.tcl >@ stdout 2>@ stderr} message]} {
-    utl::error FLW 1095 "ECO: routing of the whole block failed: $message"
+    utl::error FLW 1095 "ECO: routing of $what failed: $message"
   }
   file delete $prefix.odb
-  utl::info FLW 1055 "ECO: written $out, routed in [expr {([clock seconds] - $start) / 60}] min"
+  utl::info FLW 1055 "ECO: written $out, $what routed in [expr {([clock seconds] - $start) / 60}] min"
 }
 
 # Scratch files of the held routing, beside the stage's other objects

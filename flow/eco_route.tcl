@@ -1,4 +1,5 @@
-# ECO routing: the whole block, globally and in detail, then fill
+# ECO routing: the nets without a wire (the whole block, or the changed nets
+# beside kept wires), globally and in detail, then fill
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source flow/eco_round.tcl
