@@ -152,14 +152,17 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 # Scripted ECO on the routed database. A timing round times both modes on
 # extracted parasitics and repairs what fails there (slew, capacitance,
 # setup, hold, removal); when it changes cells, the block is routed again
-# globally and in detail (flow/eco_timing.tcl, flow/eco_route.tcl). Then
+# globally and in detail (flow/eco_timing.tcl, flow/eco_route.tcl), or, with
+# ECO_ROUTE=whole, only the changed nets and the nets beside changed cells,
+# with every other wire kept. Then
 # internal nets that carry a port's name are renamed (connectivity and
 # wiring unchanged), since the netlist writer would join them to the port.
 # It writes the level's final database and GDS.
 # Rounds follow one another until one leaves no net to route (FLW-1058), at most
 # ECO_ROUNDS. Each repairs setup with ECO_SETUP_MARGIN to spare, since the
 # nets that it changes are estimated until they are routed (run k6's kit
-# ECO lost 12 ps that way), and the whole block is routed again.
+# ECO lost 12 ps that way), and the whole block is routed again (ECO_ROUTE
+# reroute, the default).
 # A round that has ended leaves a mark named by the stage's hash, and a
 # later make keeps its database, so the stage resumes after a session's end.
 # ECO_FROM_ROUND resumes the rounds by hand: with N above 1, round N starts
