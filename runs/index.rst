@@ -546,6 +546,19 @@ this folder.
      - 835 at global route
      - 46.2 GB (14 threads); 46.5 GB in the final stage's round 1
      - Run m16: the frozen block rebuilt after the report repair
+   * - m17
+     - ``87702d3`` (flow inputs as run m16's; ECO scripts of ``50b1f99``); ``make signoff`` from an empty build folder on a new machine
+     - detailed routing, stopped in its second iteration when the work was landed; first iteration 74 min (run m16: 30) with 45,623 violations, as run m16
+     - -20.9 at global route (20 ps margin, 52 endpoints), as run m16
+     -
+     -
+     - 0
+     -
+     - 134,745 (synthesis)
+     -
+     - 835 at global route
+     - 46.2 GB (14 threads, first iteration)
+     - Run m17: the frozen block rebuilt on a new machine
 
 History
 =======

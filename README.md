@@ -53,10 +53,17 @@ Open:
   On run m16's final database its first round (222 cells, 0.15%, no banned
   cell to swap) routed the whole block to no violation, but read 38 slew
   misses and hold -2.2 ps at FF on the kit's parasitics; its second round
-  (140 cells) was routing the whole block again when this state was landed
-  (record: Run m16, section Kit-update ECO). The ECO database last signed off
-  is release 1.0's (run k6), which fails `routing` (1,004) and `drc` (343) on
-  markers of the held routing (rows in `signoff/pending`).
+  (140 cells) was routing the whole block again when that work stopped
+  (record: Run m16, section Kit-update ECO). Run m16's build folder was then
+  lost with its machine, and run m17 (`make signoff` from an empty build
+  folder, same flow inputs) is rebuilding the frozen block: through global
+  routing its figures equal run m16's, and its detailed routing had not
+  ended when this state was landed (record: Run m17). The ECO database last
+  signed off is release 1.0's (run k6), which fails `routing` (1,004) and
+  `drc` (343) on markers of the held routing (rows in `signoff/pending`).
+- The ECO rounds can route only the changed nets beside the kept wires
+  (`ECO_ROUTE=whole`, `KIT_ECO_ROUTE=whole`); this mode was run on the small
+  `gcd` block only, not at full size, and is not the default.
 - The ECO rounds route the whole block again, and each such routing
   lengthens some nets that the round did not change: the final stage's
   first round read 45 slew misses and setup -24.2 ps, the kit ECO's first
