@@ -311,7 +311,7 @@ record. No source takes the stream before it can offer its whole packet on
 consecutive cycles, and a source keeps the stream until its packet's last record,
 so with ``rpt_tready`` high every packet leaves on consecutive cycles. With
 ``rpt_tready`` high, a power packet's first record leaves within 23 cycles of its
-probe's last beat, and its last within 26, and the end record within 11 cycles of
+probe's last beat, and its last within 26, and the end record within 14 cycles of
 the last pair packet.
 Records of different occasions are told apart by their occasion number, never by
 their position.
