@@ -50,7 +50,12 @@ ROUTE_HASH     := $(call content_hash,$(CTS_HASH),$(ROUTE_INPUTS))
 # threads (the stages before them on 8). Their stamps carry the count, so a
 # run on another count is a new run rather than a resumed one.
 ROUTE_THREADS  ?= 14
-DRT_HASH       := $(call content_hash,$(ROUTE_HASH) ROUTE_THREADS=$(ROUTE_THREADS),/dev/null)
+# Detailed routing runs in two sessions (flow/detail_route_part.tcl): part 1
+# ends after iteration DRT_PART1_END and leaves a mark, so a make after a
+# session's end starts at part 2.
+DRT_PART1_END  ?= 1
+DRT_INPUTS     := flow/detail_route_part.tcl flow/wire_check.tcl
+DRT_HASH       := $(call content_hash,$(ROUTE_HASH) ROUTE_THREADS=$(ROUTE_THREADS) DRT_PART1_END=$(DRT_PART1_END),$(DRT_INPUTS))
 # ECO_ROUTE is the rounds' routing mode (flow/eco_round.tcl): reroute routes
 # the whole block again, whole routes the changed nets beside the kept wires.
 ECO_ROUTE      ?= reroute
@@ -139,7 +144,16 @@ WITH_JEMALLOC = test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian pa
   LD_PRELOAD=$(JEMALLOC) MALLOC_CONF="background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0"
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.*
-	$(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	if [ -f $(RESULTS)/5_2_route_part1.$(DRT_HASH) ] && [ -f $(RESULTS)/5_2_route_part1.odb ]; then \
+	  echo "Detailed routing: part 1 kept from an earlier run of the same inputs"; \
+	else \
+	  rm -f $(RESULTS)/5_2_route_part1.*; \
+	  $(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/detail_route_part.tcl RUN_LOG_NAME_STEM=5_2_route_part1 \
+	    AOA_DRT_PART=1 AOA_DRT_PART1_END=$(DRT_PART1_END) || exit 1; \
+	  touch $(RESULTS)/5_2_route_part1.$(DRT_HASH); \
+	fi
+	$(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/detail_route_part.tcl RUN_LOG_NAME_STEM=5_2_route AOA_DRT_PART=2
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(OUT)/route.odb
 	touch $@
 
