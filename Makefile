@@ -71,7 +71,7 @@ ROUTE_STAMP     := $(STAMPS)/route.$(DRT_HASH)
 FINAL_STAMP     := $(STAMPS)/final.$(DRT_HASH)
 ECO_STAMP       := $(STAMPS)/eco.$(ECO_HASH)
 
-.PHONY: signoff-frozen signoff-eco lane-proof lane-proof-selftest synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock clock-pins picture scan-restitch-selftest port-buffers-selftest eco-names-selftest eco-held-selftest
+.PHONY: signoff-frozen signoff-eco lane-proof lane-proof-selftest synth floorplan global_place place cts global_route route final ci-flow check-flow check-floorplan check-floorplan-selftest check-final check-final-selftest check-floorplan-final ci signoff clean macro-clock clock-pins picture scan-restitch-selftest port-buffers-selftest eco-names-selftest eco-held-selftest wire-check-selftest
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global_place: $(GLOBAL_STAMP)
@@ -374,6 +374,12 @@ eco-names-selftest: $(ECO_STAMP)
 	grep -q "scan_out\[0\] -> scan_out_0_internal" $(OUT)/eco_names_spoiled.log
 	grep -q "FLW-0970.* 1 internal nets renamed" $(OUT)/eco_names_spoiled.log
 	@echo "The ECO renames the one net named after a port, as it must"
+
+# The wire check after each part of detailed routing must fail on the global
+# route's database, in which no net has a wire yet.
+wire-check-selftest: $(GRT_STAMP)
+	$(ORFS) run RUN_SCRIPT=flow/wire_check_selftest.tcl RUN_LOG_NAME_STEM=wire_check_selftest AOA_ODB=$(OUT)/global_route.odb
+	@echo "The wire check fails on a database without wires, as it must"
 
 # The held routing's last step must refuse a database in which one net has
 # no wire, and its marker filter a report with a marker that has no box.
