@@ -50,12 +50,14 @@ ROUTE_HASH     := $(call content_hash,$(CTS_HASH),$(ROUTE_INPUTS))
 # threads (the stages before them on 8). Their stamps carry the count, so a
 # run on another count is a new run rather than a resumed one.
 ROUTE_THREADS  ?= 14
-# Detailed routing runs in two sessions (flow/detail_route_part.tcl): part 1
-# ends after iteration DRT_PART1_END and leaves a mark, so a make after a
-# session's end starts at part 2.
-DRT_PART1_END  ?= 1
+# Detailed routing runs in parts, each a session of its own that writes a
+# database (flow/detail_route_part.tcl): DRT_PARTS lists the iteration at
+# which each part ends, the last being the flow's last iteration
+# (DETAILED_ROUTE_END_ITERATION, flow/route.mk). A part that has ended leaves
+# a mark, so a make after a session's end starts at the next part.
+DRT_PARTS      ?= 0 6
 DRT_INPUTS     := flow/detail_route_part.tcl flow/wire_check.tcl
-DRT_HASH       := $(call content_hash,$(ROUTE_HASH) ROUTE_THREADS=$(ROUTE_THREADS) DRT_PART1_END=$(DRT_PART1_END),$(DRT_INPUTS))
+DRT_HASH       := $(call content_hash,$(ROUTE_HASH) ROUTE_THREADS=$(ROUTE_THREADS) DRT_PARTS=$(DRT_PARTS),$(DRT_INPUTS))
 # ECO_ROUTE is the rounds' routing mode (flow/eco_round.tcl): reroute routes
 # the whole block again, whole routes the changed nets beside the kept wires.
 ECO_ROUTE      ?= reroute
@@ -144,15 +146,19 @@ WITH_JEMALLOC = test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian pa
   LD_PRELOAD=$(JEMALLOC) MALLOC_CONF="background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0"
 $(ROUTE_STAMP): | $(GRT_STAMP)
 	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.*
-	if [ -f $(RESULTS)/5_2_route_part1.$(DRT_HASH) ] && [ -f $(RESULTS)/5_2_route_part1.odb ]; then \
-	  echo "Detailed routing: part 1 kept from an earlier run of the same inputs"; \
-	else \
-	  rm -f $(RESULTS)/5_2_route_part1.*; \
-	  $(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/detail_route_part.tcl RUN_LOG_NAME_STEM=5_2_route_part1 \
-	    AOA_DRT_PART=1 AOA_DRT_PART1_END=$(DRT_PART1_END) || exit 1; \
-	  touch $(RESULTS)/5_2_route_part1.$(DRT_HASH); \
-	fi
-	$(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/detail_route_part.tcl RUN_LOG_NAME_STEM=5_2_route AOA_DRT_PART=2
+	from=0; in=5_1_grt.odb; k=0; \
+	for to in $(DRT_PARTS); do \
+	  k=$$((k + 1)); \
+	  if [ $$k -lt $(words $(DRT_PARTS)) ]; then out=5_2_route_to$$to.odb; last=0; else out=5_2_route.odb; last=1; fi; \
+	  if [ $$last = 0 ] && [ -f $(RESULTS)/5_2_route_to$$to.$(DRT_HASH) ] && [ -f $(RESULTS)/$$out ]; then \
+	    echo "Detailed routing: iterations $$from to $$to kept from an earlier run of the same inputs"; \
+	  else \
+	    $(WITH_JEMALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/detail_route_part.tcl RUN_LOG_NAME_STEM=5_2_route_$$from-$$to \
+	      AOA_DRT_IN=$$in AOA_DRT_OUT=$$out AOA_DRT_FROM=$$from AOA_DRT_TO=$$to AOA_DRT_LAST=$$last || exit 1; \
+	    if [ $$last = 0 ]; then touch $(RESULTS)/5_2_route_to$$to.$(DRT_HASH); fi; \
+	  fi; \
+	  in=$$out; from=$$((to + 1)); \
+	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(OUT)/route.odb
 	touch $@
