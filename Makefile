@@ -58,9 +58,15 @@ ROUTE_THREADS  ?= 14
 DRT_PARTS      ?= 0 6
 DRT_INPUTS     := flow/detail_route_part.tcl flow/wire_check.tcl
 DRT_HASH       := $(call content_hash,$(ROUTE_HASH) ROUTE_THREADS=$(ROUTE_THREADS) DRT_PARTS=$(DRT_PARTS),$(DRT_INPUTS))
-# ECO_ROUTE is the rounds' routing mode (flow/eco_round.tcl): reroute routes
-# the whole block again, whole routes the changed nets beside the kept wires.
-ECO_ROUTE      ?= reroute
+# ECO_ROUTE is the rounds' routing mode (flow/eco_round.tcl): whole routes
+# the changed nets beside the kept wires, reroute the whole block again.
+# Mode reroute (run m16's final database) took 127 to 177 minutes a round on
+# run m16's machine, and would take about 5 to 7 hours at the pace of run
+# m17's first routing iteration, more than a session holds; its
+# new wires on unchanged nets cost run m16's first round 45 slew misses and
+# setup -24.2 ps. So whole is the default, though it has run only on ORFS's
+# small gcd block so far.
+ECO_ROUTE      ?= whole
 ECO_HASH       := $(call content_hash,$(DRT_HASH) ECO_ROUTE=$(ECO_ROUTE),$(ECO_INPUTS))
 
 SYNTH_STAMP     := $(STAMPS)/synth.$(SYNTH_HASH)
@@ -181,8 +187,8 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 # Rounds follow one another until one leaves no net to route (FLW-1058), at most
 # ECO_ROUNDS. Each repairs setup with ECO_SETUP_MARGIN to spare, since the
 # nets that it changes are estimated until they are routed (run k6's kit
-# ECO lost 12 ps that way), and the whole block is routed again (ECO_ROUTE
-# reroute, the default).
+# ECO lost 12 ps that way), and only the nets that it changed and those
+# beside changed cells are routed again (ECO_ROUTE whole, the default).
 # A round that has ended leaves a mark named by the stage's hash, and a
 # later make keeps its database, so the stage resumes after a session's end.
 # ECO_FROM_ROUND resumes the rounds by hand: with N above 1, round N starts

@@ -45,9 +45,10 @@ $(ECO_START) $(ECO_SYNTH): | $(ECO_START_TARGET)
 # keeps its database, so the ECO resumes after a session's end.
 KIT_ECO_ROUNDS     ?= 3
 KIT_ECO_FROM_ROUND ?= 1
-# Routing mode of every round (flow/eco_round.tcl): reroute routes the whole
-# block again, whole routes the changed nets beside the kept wires.
-KIT_ECO_ROUTE      ?= reroute
+# Routing mode of every round (flow/eco_round.tcl): whole routes the changed
+# nets beside the kept wires, reroute the whole block again (the final
+# stage's ECO_ROUTE gives the reasons for the default).
+KIT_ECO_ROUTE      ?= whole
 KIT_ECO_LOGS       := $(ECO_WORK)/logs/asap7/dursley_aoa/kit
 
 # The kit's files are known once the kit update has run, so they count as

@@ -116,14 +116,14 @@ project's sign-off: only its `SIGNOFF PASS` verdict signs the design off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check, and that check's own test on a spoiled database |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/`; `make final` ends with the scripted ECO on the routed database: rounds that time both modes on extracted parasitics and, when a check fails, repair slew, setup, hold and removal with their margins and route the whole block again (`flow/eco_route.tcl`; with `ECO_ROUTE=whole` only the changed nets and those beside changed cells, every other wire kept), until a round leaves nothing to route or three have run; a finished round is kept when make runs again |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/`; `make route` runs detailed routing in parts, each a session that writes a database and leaves a mark (`DRT_PARTS`, default `0 6`: iteration 0, then iterations 1 to 6 stepped with the router's own schedule, `flow/detail_route_part.tcl`), so that make resumes after the last part that ended; `make final` ends with the scripted ECO on the routed database: rounds that time both modes on extracted parasitics and, when a check fails, repair slew, setup, hold and removal with their margins and route the changed nets and those beside changed cells with every other wire kept (`flow/eco_route.tcl`; with `ECO_ROUTE=reroute` the whole block again), until a round leaves nothing to route or three have run; a finished round is kept when make runs again |
 | `make signoff` | the release's sign-off: the flow to the final database, then `make signoff-frozen` (`signoff run --record` beside the project's own checks of the final database) beside the frozen views, then the kit-update ECO, then `make signoff-eco` beside the ECO's views, and the pin-order check; with `KIT_ECO_BESIDE=1` the kit ECO starts beside the frozen sign-off instead (about 40 minutes sooner, with more than the machine's 47 GB in use, so swap space is needed); start and end times go to `build/signoff_times.txt` |
 | `make scan-shift`, `make four-state`, `make check-final`, `make check-floorplan-final` | the project's own checks of the final database, each also run by `make signoff` |
-| `make scan-shift-selftest`, `make four-state-selftest`, `make check-final-selftest`, `make scan-restitch-selftest`, `make port-buffers-selftest`, `make eco-names-selftest` | each own check, or guard, on a spoiled input, where it must fail or act |
+| `make scan-shift-selftest`, `make four-state-selftest`, `make check-final-selftest`, `make scan-restitch-selftest`, `make port-buffers-selftest`, `make eco-names-selftest`, `make wire-check-selftest` | each own check, or guard, on a spoiled input, where it must fail or act |
 | `make macro-clock` | each macro's clock arrival against its channel registers, and the hold buffers at its pins (a report) |
 | `make clock-pins` | the worst register clock-pin slew and the port registers' clock arrivals around their mean, on placement estimates or on a given SPEF (a report) |
 | `make kit-update`, `make kit-check`, `make kit-check-selftest` | the late kit update's run-time copy under `build/kit/`, its comparison with the installed kit, and that comparison on a spoiled copy |
-| `make eco`, `make eco-check`, `make eco-budget-selftest` | the kit-update ECO on the frozen routed database (`build/eco/`): banned cells swapped for their twins and a first repair on the kit's parasitics, then timing rounds until one leaves nothing to route (at most three), each routing the whole block again when it changes cells (with `KIT_ECO_ROUTE=whole` only the changed nets and those beside changed cells); its own targets (no banned cell, at most 5% of cells changed beyond the swaps, macros and grid unchanged), and those targets on spoiled copies |
+| `make eco`, `make eco-check`, `make eco-budget-selftest` | the kit-update ECO on the frozen routed database (`build/eco/`): banned cells swapped for their twins and a first repair on the kit's parasitics, then timing rounds until one leaves nothing to route (at most three), each routing the changed nets and those beside changed cells when it changes cells (with `KIT_ECO_ROUTE=reroute` the whole block again); its own targets (no banned cell, at most 5% of cells changed beyond the swaps, macros and grid unchanged), and those targets on spoiled copies |
 | `make views`, `make views-eco`, `make views-compare` | the hand-off views of the frozen and the ECO database under `build/views/`, and the timing models' port arcs against the block's own paths |
 | `make lane-proof`, `make lane-proof-selftest` | for every lane, a SAT proof that the frozen correlator lane's (`flow/proofs/aoa_corr_lane_frozen.sv`) sum bits 31:25 are always 1 and its outer carry bits always 0, and an induction proof that the lane in `rtl/`, which has constants for those bits, equals the frozen lane from the first lane clock on; and the proof failing on a false constant claim and on a lane with a wrong constant |
 | `make pin-order`, `make pin-order-check`, `make pin-order-selftest` | the pin order for the top from a database, its comparison with `constraints/dursley_aoa_pins.csv`, and that comparison on a spoiled copy |
