@@ -359,8 +359,9 @@ proc aoa_eco::place_and_route {out {stop_after_global_route 0} {kept {}}} {
     return
   }
 
-  # The whole block is routed again by default (route_block, mode reroute).
-  # AOA_ECO_ROUTE = held routes the changed nets and those
+  # AOA_ECO_ROUTE = reroute, or unset, routes the whole block again
+  # (route_block); the Makefile and eco/eco.mk pass whole unless told
+  # otherwise. AOA_ECO_ROUTE = held routes the changed nets and those
   # beside changed cells with every other wire held, and AOA_ECO_ROUTE =
   # whole routes the changed nets and those beside changed cells in detail
   # with every other wire kept, in a session of its own (route_kept).
