@@ -12,8 +12,8 @@ KIT              ?= $(BUILD)/kit
 KIT_TARGET       ?= kit-update
 
 # The kit ECO runs beside the frozen views (2 threads) in make signoff, and
-# its rounds route the whole block again: 12 threads keep the machine's 15
-# cores busy without oversubscribing them. Runs repeat at a fixed count.
+# its rounds route in detail: 12 threads keep the machine's 15 cores busy
+# without oversubscribing them. Runs repeat at a fixed count.
 ECO_CORES   ?= 12
 ECO_SETUP_MARGIN ?= 20
 ECO_OUT     := $(BUILD)/eco
@@ -32,7 +32,7 @@ eco: $(ECO_OUT)/final.gds $(ECO_OUT)/synth.v
 $(ECO_START) $(ECO_SYNTH): | $(ECO_START_TARGET)
 
 # Setup is repaired with 20 ps to spare, because the changed nets are
-# estimated until they are routed, and every net is routed again. On run
+# estimated until they are routed. On run
 # m14's database the kit ECO read +0.1 ps placed and -0.9 ps routed without
 # a margin (run k5), and +10.1 and -1.9 ps with 10 ps (run k6): 12 ps lost
 # with only the changed nets routed again.

@@ -559,6 +559,19 @@ this folder.
      - 835 at global route
      - 46.2 GB (14 threads, first iteration)
      - Run m17: the frozen block rebuilt on a new machine
+   * - m18
+     - ``4bb2edf`` (flow inputs as run m16's); ``make signoff`` from an empty build folder on a new machine
+     - global route, then lost with its machine; nothing read after the global route stage's repair
+     - -20.9 during the repair at global route, as run m16
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run m18: the frozen block rebuilt, not ended
 
 History
 =======
