@@ -64,8 +64,10 @@ DRT_HASH       := $(call content_hash,$(ROUTE_HASH) ROUTE_THREADS=$(ROUTE_THREAD
 # run m16's machine, and would take about 5 to 7 hours at the pace of run
 # m17's first routing iteration, more than a session holds; its
 # new wires on unchanged nets cost run m16's first round 45 slew misses and
-# setup -24.2 ps. So whole is the default, though it has run only on ORFS's
-# small gcd block so far.
+# setup -24.2 ps. So whole is the default. On ORFS's small gcd block it
+# routed to no violation; at full size (run m19) its first round took the
+# whole die through each iteration (28 min each) and had not ended in its
+# session.
 ECO_ROUTE      ?= whole
 ECO_HASH       := $(call content_hash,$(DRT_HASH) ECO_ROUTE=$(ECO_ROUTE),$(ECO_INPUTS))
 

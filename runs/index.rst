@@ -572,6 +572,19 @@ this folder.
      -
      -
      - Run m18: the frozen block rebuilt, not ended
+   * - m19
+     - ``949fe5a`` (flow inputs as run m16's; ECO rounds in mode whole); ``make signoff`` from an empty build folder on a new machine, detailed routing with ``DRT_PARTS=6``
+     - detailed routing stopped at iteration 6 with 2 violations (2 h 10 min), as run m16; the final stage's round 1 changed the same 200 cells as run m16's and was routing the 1,015 nets of mode whole when the work was landed
+     - -20.9 at global route (20 ps margin), -0.1 routed, +5.7 estimated in the final stage's round 1, as run m16
+     -
+     - -1.6 routed (FF), as run m16
+     - 0
+     -
+     - 134,745 (synthesis)
+     -
+     - 835 at global route
+     - 46.1 GB (14 threads), also in the final stage's round 1
+     - Run m19: the frozen block rebuilt, ECO rounds in mode whole
 
 History
 =======

@@ -36,44 +36,47 @@ RTL before it.
 
 Closed:
 
-- The frozen block of the current RTL, run m16 (`make signoff` of `aeb75ce`
-  from an empty build folder, its final stage at `a2fa596`), gives
-  **SIGNOFF PASS** (`signoff run --record` in `make signoff` at `ae893d3`,
-  28 checks passed), and the project's own checks of its final database pass
-  (record: Run m16).
 - RTL and bench: `signoff run --only bench,coverage,mutants` on the current
   RTL passes (15 of 15 bench items, 99.4% of lines, 97.7% of branches,
   mutants 30 of 30 and 19 of 20, the survivor being the recorded equivalent
   mutant 99). A second draw (`--seed 2`) catches 26 of 30 and 19 of 20.
   CI runs the default draw.
+- The last finished frozen database is run m16's, of the current RTL and
+  constraints (`make signoff` of `aeb75ce`, final stage at `a2fa596`): it
+  gives **SIGNOFF PASS** (`signoff run --record` at `ae893d3`, 28 checks
+  passed), and the project's own checks of it pass (record: Run m16). That
+  database was lost with its machine, and it was made with ECO rounds that
+  routed the whole block again, which is no longer the default.
 
 Open:
 
-- The kit-update ECO of the current RTL is not finished and not signed off.
-  On run m16's final database its first round (222 cells, 0.15%, no banned
-  cell to swap) routed the whole block to no violation, but read 38 slew
-  misses and hold -2.2 ps at FF on the kit's parasitics; its second round
-  (140 cells) was routing the whole block again when that work stopped
-  (record: Run m16, section Kit-update ECO). Run m16's build folder was then
-  lost with its machine, and run m17 (`make signoff` from an empty build
-  folder, same flow inputs) is rebuilding the frozen block: through global
-  routing its figures equal run m16's, and its detailed routing had not
-  ended when this state was landed (record: Run m17). The ECO database last
-  signed off is release 1.0's (run k6), which fails `routing` (1,004) and
-  `drc` (343) on markers of the held routing (rows in `signoff/pending`).
-- The ECO rounds can route only the changed nets beside the kept wires
-  (`ECO_ROUTE=whole`, `KIT_ECO_ROUTE=whole`); this mode was run on the small
-  `gcd` block only, not at full size, and is not the default.
-- The ECO rounds route the whole block again, and each such routing
-  lengthens some nets that the round did not change: the final stage's
-  first round read 45 slew misses and setup -24.2 ps, the kit ECO's first
-  38 slew misses, 15 of them on one unchanged net whose extracted resistance
-  doubled. Timing in the global routing session was probed and does not
-  explain it (record: Run m16).
+- The kit-update ECO of the current RTL and constraints: no ECO database of
+  them exists, so nothing of it is signed off. The last finished ECO
+  database is release 1.0's, run k6 (commit `0cbee1d`, on run m14's final
+  database). It holds neither the report-stream repair nor the 30%
+  shift-mode budget of the ring ports (its SDC gives them 3.6 ns), and it
+  fails `routing` (1,004 markers) and `drc` (343), rows in `signoff/pending`.
+- The frozen database that `make signoff` now makes: its final stage's ECO
+  rounds route only the changed nets and those beside changed cells, with
+  every other wire kept (`ECO_ROUTE=whole`, `KIT_ECO_ROUTE=whole`, the
+  defaults). Run m19 (`make signoff` of `949fe5a`) repeated run m16 through
+  detailed routing and is the first to run this mode at full size: its
+  first round changed the same 200 cells as run m16's and routed 1,015 nets
+  beside 149,175 kept wires, but the router still took the whole die
+  through every iteration (28 min each), and a kept net's pin without an
+  access point (DRT-1231) in the third iteration restarted the routing from
+  its beginning, so the round had not ended when the work was landed
+  (record: Run m19). Such a database has no sign-off yet, since run m16's
+  does not stand for a database made another way.
+- The flow does not fit in one session on this machine: run m19 reached the
+  routed database in 4 h, and a final-stage round that routes took more
+  than 1 h 30 min without ending, before the frozen sign-off, the kit ECO
+  and its sign-off. The build folders of runs m16, m17 and m18 were lost
+  with their machines between sessions.
 - The second draw's five survivors (4 of 30, 1 of 20) are judged, by reading
   the RTL and not by proof, to change no port or only READ_DATA before the
   newest answer, which the interface leaves undefined (record: Run m16).
-- Detailed routing peaks at 46.5 GB (run m16), above the 36 GB aimed at.
+- Detailed routing peaks at 46.1 GB (run m19), above the 36 GB aimed at.
 - Release 1.1 is not made. Release 1.0 (tag `v1.0`, commit `d7507e3`) is
   not signed off.
 
